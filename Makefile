@@ -84,7 +84,7 @@ $(BUILD)/final.png: $(BUILD)/final.gds flow/picture.py
 # run even when signoff fails, and either failing fails the target
 signoff: $(BUILD)/final.gds $(BUILD)/final.png build/sky130/synth.v
 	status=0; \
-	signoff run signoff/sqa.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/sqa.toml -j 8 --record --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) checks CHECK_DB=$(BUILD)/final.odb CHECK_NETLIST=$(BUILD)/final.v || status=1; \
 	exit $$status
 
