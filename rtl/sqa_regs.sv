@@ -73,14 +73,22 @@ module sqa_regs #(
   logic [5:0]  group;
   logic [3:0]  offset;
   logic        mapped;
+  logic        responding;
+  logic        read_error;
   logic [31:0] read_value;
-  logic [11:0] tap_value;
-  logic [11:0] level_value;
-  logic [31:0] tap_word;
-  logic [31:0] level_word;
-  logic [31:0] error_class_value;
-  logic [31:0] edge_count_value;
-  logic [31:0] edge_sum_value;
+
+  localparam int TAP_BASE = 10;
+  localparam int LEVEL_BASE = TAP_BASE + EQ_TAPS;
+  localparam int EDGE_COUNT_BASE = LEVEL_BASE + 16;
+  localparam int EDGE_SUM_BASE = EDGE_COUNT_BASE + 14;
+  localparam int EDGE_MISC_BASE = EDGE_SUM_BASE + 14;
+  localparam int ERROR_CLASS_BASE = EDGE_MISC_BASE + 6;
+  localparam int ERROR_MISC_BASE = ERROR_CLASS_BASE + 8;
+  localparam int READ_SOURCES = ERROR_MISC_BASE + 3;
+
+  logic [31:0]             read_source [READ_SOURCES];
+  logic [READ_SOURCES-1:0] source_select;
+  logic [READ_SOURCES-1:0] read_select;
   logic        write_enable;
   logic        command_write;
 
@@ -105,15 +113,19 @@ module sqa_regs #(
     .data_out (request_sync)
   );
 
-  assign new_request = request_sync != acknowledge_toggle && !executing;
+  assign new_request = request_sync != acknowledge_toggle && !executing && !responding;
 
+  // A request executes in the cycle after its capture and is answered in the
+  // next, so that the read mux has a registered one-hot select.
   always_ff @(posedge clk or negedge handshake_reset_n) begin
     if (!handshake_reset_n) begin
       executing <= 1'b0;
+      responding <= 1'b0;
       acknowledge_toggle <= 1'b0;
     end else begin
       executing <= new_request;
-      if (executing) begin
+      responding <= executing;
+      if (responding) begin
         acknowledge_toggle <= !acknowledge_toggle;
       end
     end
@@ -131,96 +143,92 @@ module sqa_regs #(
     end
   end
 
-  // read mux
+  // read sources
   assign group = access_address[9:4];
   assign offset = access_address[3:0];
 
-  always_comb begin
-    tap_value = '0;
-    level_value = '0;
-    edge_count_value = '0;
-    edge_sum_value = '0;
-    error_class_value = '0;
-    for (int i = 0; i < EQ_TAPS; i++) begin
-      if (offset == 4'(i)) begin
-        tap_value = tap_values[12*i +: 12];
-      end
-    end
-    for (int i = 0; i < 16; i++) begin
-      if (offset == 4'(i)) begin
-        level_value = levels[12*i +: 12];
-      end
-    end
-    for (int i = 0; i < 14; i++) begin
-      if (offset == 4'(i)) begin
-        edge_count_value = edge_count[32*i +: 32];
-        edge_sum_value = edge_sum[32*i +: 32];
-      end
-    end
-    for (int i = 0; i < 8; i++) begin
-      if (offset == 4'(i)) begin
-        error_class_value = error_class[32*i +: 32];
-      end
-    end
+  assign read_source[0] = 32'h53510100;
+  assign read_source[1] = 32'(EQ_TAPS);
+  assign read_source[2] = {24'd0, err_overflow, err_locked, err_armed, amp_dumping, edge_dumping, amp_clearing, edge_clearing, decoding};
+  assign read_source[3] = {23'd0, control};
+  assign read_source[4] = '0;
+  assign read_source[5] = snap_bits;
+  assign read_source[6] = snap_cycles;
+  assign read_source[7] = snap_steps;
+  assign read_source[8] = edge_dropped;
+  assign read_source[9] = amp_dropped;
+
+  for (genvar i = 0; i < EQ_TAPS; i++) begin : g_tap_source
+    assign read_source[TAP_BASE + i] = {{20{tap_values[12*i + 11]}}, tap_values[12*i +: 12]};
   end
 
-  assign tap_word = {{20{tap_value[11]}}, tap_value};
-  assign level_word = {{20{level_value[11]}}, level_value};
+  for (genvar i = 0; i < 16; i++) begin : g_level_source
+    assign read_source[LEVEL_BASE + i] = {{20{levels[12*i + 11]}}, levels[12*i +: 12]};
+  end
 
+  for (genvar i = 0; i < 14; i++) begin : g_edge_source
+    assign read_source[EDGE_COUNT_BASE + i] = edge_count[32*i +: 32];
+    assign read_source[EDGE_SUM_BASE + i] = edge_sum[32*i +: 32];
+  end
+
+  assign read_source[EDGE_MISC_BASE + 0] = mark8_sum;
+  assign read_source[EDGE_MISC_BASE + 1] = mark8_count;
+  assign read_source[EDGE_MISC_BASE + 2] = space8_sum;
+  assign read_source[EDGE_MISC_BASE + 3] = space8_count;
+  assign read_source[EDGE_MISC_BASE + 4] = edge_missed;
+  assign read_source[EDGE_MISC_BASE + 5] = edge_long;
+
+  for (genvar i = 0; i < 8; i++) begin : g_error_source
+    assign read_source[ERROR_CLASS_BASE + i] = error_class[32*i +: 32];
+  end
+
+  assign read_source[ERROR_MISC_BASE + 0] = error_bits;
+  assign read_source[ERROR_MISC_BASE + 1] = error_total;
+  assign read_source[ERROR_MISC_BASE + 2] = error_lock;
+
+  // address decode
   always_comb begin
-    mapped = 1'b1;
-    read_value = '0;
+    source_select = '0;
+    mapped = 1'b0;
     case (group)
       6'h00: begin
-        case (offset)
-          4'd0: read_value = 32'h53510100;
-          4'd1: read_value = 32'(EQ_TAPS);
-          4'd2: read_value = {24'd0, err_overflow, err_locked, err_armed, amp_dumping, edge_dumping, amp_clearing, edge_clearing, decoding};
-          4'd3: read_value = {23'd0, control};
-          4'd4: read_value = '0;
-          4'd5: read_value = snap_bits;
-          4'd6: read_value = snap_cycles;
-          4'd7: read_value = snap_steps;
-          4'd8: read_value = edge_dropped;
-          4'd9: read_value = amp_dropped;
-          default: mapped = 1'b0;
-        endcase
+        mapped = offset < 4'd10;
+        if (mapped) begin
+          source_select[offset] = 1'b1;
+        end
       end
       6'h04: begin
         mapped = offset < 4'(EQ_TAPS);
-        read_value = tap_word;
+        if (mapped) begin
+          source_select[TAP_BASE + int'(offset)] = 1'b1;
+        end
       end
       6'h05: begin
-        read_value = level_word;
+        mapped = 1'b1;
+        source_select[LEVEL_BASE + int'(offset)] = 1'b1;
       end
       6'h08: begin
         mapped = offset < 4'd14;
-        read_value = edge_count_value;
+        if (mapped) begin
+          source_select[EDGE_COUNT_BASE + int'(offset)] = 1'b1;
+        end
       end
       6'h09: begin
         mapped = offset < 4'd14;
-        read_value = edge_sum_value;
+        if (mapped) begin
+          source_select[EDGE_SUM_BASE + int'(offset)] = 1'b1;
+        end
       end
       6'h0A: begin
-        case (offset)
-          4'd0: read_value = mark8_sum;
-          4'd1: read_value = mark8_count;
-          4'd2: read_value = space8_sum;
-          4'd3: read_value = space8_count;
-          4'd4: read_value = edge_missed;
-          4'd5: read_value = edge_long;
-          default: mapped = 1'b0;
-        endcase
+        mapped = offset < 4'd6;
+        if (mapped) begin
+          source_select[EDGE_MISC_BASE + int'(offset)] = 1'b1;
+        end
       end
       6'h0C: begin
-        case (offset)
-          4'd8: read_value = error_bits;
-          4'd9: read_value = error_total;
-          4'd10: read_value = error_lock;
-          default: mapped = offset < 4'd8;
-        endcase
-        if (offset < 4'd8) begin
-          read_value = error_class_value;
+        mapped = offset < 4'd11;
+        if (mapped) begin
+          source_select[ERROR_CLASS_BASE + int'(offset)] = 1'b1;
         end
       end
       default: begin
@@ -229,16 +237,35 @@ module sqa_regs #(
     endcase
   end
 
-  // response
+  // read select
   // Until the core is ready every access is answered with an error and has
   // no effect, which also covers a request left over from a short reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_select <= '0;
+      read_error <= 1'b0;
+    end else if (executing) begin
+      read_select <= (core_ready && mapped) ? source_select : '0;
+      read_error <= !core_ready || !mapped;
+    end
+  end
+
+  // read mux
+  always_comb begin
+    read_value = '0;
+    for (int i = 0; i < READ_SOURCES; i++) begin
+      read_value = read_value | (read_source[i] & {32{read_select[i]}});
+    end
+  end
+
+  // response
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       response_data <= '0;
       response_error <= 1'b0;
-    end else if (executing) begin
-      response_error <= !core_ready || !mapped;
-      response_data <= (core_ready && mapped) ? read_value : 32'd0;
+    end else if (responding) begin
+      response_error <= read_error;
+      response_data <= read_value;
     end
   end
 
