@@ -13,9 +13,8 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # strap pitches
-# TopMetal1 straps every 20 rows. A Metal5 strap lies over every eighth rail of its own net, VSS and VDD
-# three rows apart, so that the stacks from the rails up to TopMetal1 never cross a strap of the other net. The
-# pitch also puts a strap of each net over the lower VDD! pins of every memory, which are 38.8 um tall.
+# TopMetal1 straps every 20 rows, Metal5 straps every eight rows for each net. The Metal5 pitch puts a strap of
+# each net across the lower VDD! pins of every memory, which are 38.8 um tall.
 set core [$block getCoreArea]
 set core_width [ord::dbu_to_microns [$core dx]]
 set core_height [ord::dbu_to_microns [$core dy]]
@@ -47,10 +46,12 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Metal5 straps
 # They form a grid of their own. In the rails' grid, pdngen expects the rails to reach Metal5 and stops on the
-# channels between the memories (PDN-0179).
+# channels between the memories (PDN-0179). Each strap lies halfway between two rails, VSS and VDD four rows
+# apart, because over a rail the strap's TopVia1 array and that of the rail's via stack overlap with different
+# cut positions (TV1.b). Straps up to 2.6 um wide stay clear of the stacks.
 define_pdn_grid -name straps -voltage_domains Core
 add_pdn_stripe -grid straps -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
-  -offset [expr {2 * $row_height - $metal5_width / 2}] -spacing [expr {3 * $row_height - $metal5_width}] -starts_with GROUND
+  -offset [expr {2.5 * $row_height}] -spacing [expr {4 * $row_height - $metal5_width}] -starts_with GROUND
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
 # memories
