@@ -251,11 +251,16 @@ module sqa_regs #(
   end
 
   // read mux
-  always_comb begin
-    read_value = '0;
-    for (int i = 0; i < READ_SOURCES; i++) begin
-      read_value = read_value | (read_source[i] & {32{read_select[i]}});
+  // Each bit is the reduction OR of its selected sources, which synthesis
+  // maps as a balanced tree.
+  for (genvar b = 0; b < 32; b++) begin : g_read_bit
+    logic [READ_SOURCES-1:0] column;
+
+    for (genvar i = 0; i < READ_SOURCES; i++) begin : g_source
+      assign column[i] = read_source[i][b] && read_select[i];
     end
+
+    assign read_value[b] = |column;
   end
 
   // response
