@@ -102,6 +102,20 @@ effect in the ``clk`` domain, depending on whether the request crossed before
 the reset. Each crossing path is bounded by ``set_max_delay
 -ignore_clock_latency`` of one ``clk`` period with its hold check cut.
 
+``rst_n`` and ``presetn`` must each stay low for at least 40 ns, two ``pclk``
+periods, so that the synchronizers of both domains see every reset. The
+``pclk`` side then holds its toggle at 0 at most about 40 ns after
+``presetn`` falls, a metastable first stage included, and the ``clk`` side
+samples the toggle again no earlier than two ``clk`` periods (17.4 ns) after
+``presetn`` rises, so the two sides always leave a reset with matched
+toggles. A shorter pulse can be seen by one domain alone and is outside this
+specification. A ``presetn`` pulse that only the ``clk`` side sees, or an
+``rst_n`` pulse that only the ``pclk`` side sees, returns one toggle alone to
+0, and the ``clk`` side then carries out the last access again with the held
+address and data. The other two cases have no effect, because the bridge's own
+reset also clears the held request (the ``clk`` side then reads ``ID``), and a
+``clk`` reset holds the core-ready flag at 0 until its clear pass has ended.
+
 Steps and pipeline timing
 -------------------------
 
@@ -477,22 +491,58 @@ the counter keeps the five most recent syncs of the forward detected stream as
 candidates, each with the 32 bits that start at it, read from the buffer as
 soon as they are written. ``COMMAND.err_start`` keeps the candidates.
 
-A write of ``COMMAND.err_start`` clears the error counts, the lock and the
-overflow flag and arms the counter. The corrected stream that follows must
-start at a frame sync: bit 0 of its first word is the first bit of a sync.
-The first corrected word is compared with every candidate whose buffer word
-holding bit P+31 has been written by the step in which the word is taken. The
-candidate with the fewest disagreeing bits is locked, and the newest wins among
-equals. ``ERR_LOCK`` records its number of disagreeing
-bits. Counting starts at that sync with the first word, and each later
-corrected word is compared with the next 32 detected bits.
+A write of ``COMMAND.err_start`` clears the error counts, the lock, the
+overflow flag and the lock-failure flag and arms the counter. The corrected
+stream that follows must start at a frame sync: bit 0 of its first word is the
+first bit of a sync. The first corrected word is compared with every candidate
+whose buffer word holding bit P+31 has been written by the step in which the
+word is taken. The candidate with the fewest disagreeing bits is locked if at
+most one bit disagrees, and the newest wins among equals.
+
+When no candidate is within that limit, the counter keeps the word and holds
+``ecc_ready`` low. Each candidate whose buffer word holding bit P+31 is
+written later is compared with the kept word, and the first one that disagrees
+in at most one bit is locked. The wait takes in the candidates written within
+2,048 steps after the step in which the word was taken. That bound is the
+detector latency (1,032 steps, and up to 12 more until the buffer word is
+written and read) plus a frame (966 steps), rounded up, so the right
+candidate arrives within it even when the corrected stream runs ahead of the
+detected one. If none qualifies, the lock fails. The sticky flag
+``STATUS.err_lock_failed`` is set, the count stops, and ``ecc_ready`` is 1 and
+every corrected word is accepted and dropped until software writes
+``COMMAND.err_start`` again at a frame sync of the corrected stream.
+``COMMAND.err_stop`` during the wait drops the kept word.
+
+``ERR_LOCK`` records the disagreeing bits of the locked candidate, or after a
+failed lock the fewest of any candidate compared (63 if none was). Counting
+starts at the locked sync with the first word, and each later corrected word
+is compared with the next 32 detected bits.
+
+The limit follows from the content of the first word. Its first 18 bits are
+the sync, and the next two repeat the level of the first 9T run because every
+run is at least 2T long. A wrong candidate of the same polarity therefore
+agrees in 20 bits and can differ only in the 12 data bits that follow, while
+one of opposite polarity differs in at least 18 bits. On the 17PP channel of
+the reference model, a wrong candidate of the same polarity disagrees in at
+most one bit in 1.9% of cases (in no bit in 0.4%). When the right candidate is
+missing or not yet written at the first comparison, the buffer holds about
+two wrong candidates of the same polarity, so about 4% of such starts lock to
+a wrong sync. A wrong lock shows as an error rate near one half, and software
+then starts again. When the right candidate is present and its copy has no
+detection error, a wrong one wins only with no disagreeing bit and a newer
+sync, 0.4% for each such candidate. The right candidate fails the limit only
+with two or more detection errors in its 32 bits, 0.05% of starts at a bit
+error rate of 1e-3.
 
 Lateness and flow control
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The lateness of a corrected word is the number of steps from the write of the
 buffer word that holds its last bit to the step in which the word is accepted.
-The corrected stream may run 0 to 4,096 steps late. ``ecc_ready`` is held low
+The corrected stream may run 0 to 4,096 steps late. It may also run ahead of
+the detected stream: a word offered before its detected words are written
+waits, and a first word kept for a later candidate has a negative lateness
+against the locked sync, which counts as in time. ``ecc_ready`` is held low
 until the detected words that the next corrected word needs have been written
 and read, while the lock compares, and while the comparison of the previous
 word is still in progress. The counter reads ahead, so a word accepted up to
@@ -504,9 +554,19 @@ step. A corrected word accepted more than 4,096 steps late, or one whose
 detected words were overwritten before they could be read, sets the sticky
 overflow flag and stops the count. That word is not compared. The first
 word's lateness is measured against the locked sync, so a first word that is
-too late still locks, sets the flag and is not counted. While the
-counter is not armed, after an overflow and after ``COMMAND.err_stop``,
-``ecc_ready`` is 1 and every corrected word is accepted and dropped.
+too late still locks, sets the flag and is not counted. Whenever no count is
+active, that is before the first ``COMMAND.err_start``, after
+``COMMAND.err_stop``, after an overflow and after a failed lock, ``ecc_ready``
+is 1 from the next cycle on and every corrected word is accepted and dropped.
+
+A measurement ends with ``COMMAND.err_stop``. When ``fe_valid`` stops, the
+detected bits of about the last 1,040 steps stay in the detector pipeline and the
+reversal store until more steps come, so they never reach the buffer. A
+corrected word that needs them waits with ``ecc_ready`` low for as long as
+the counter is armed. ``COMMAND.err_stop`` releases the port, the waiting
+words are accepted and dropped, and the counts keep the words compared before
+it. The counter has no flush that steps the detector without samples, because
+flush samples would enter every statistic.
 
 Counts
 ~~~~~~
@@ -529,7 +589,8 @@ histogram takes the edge events of the edge analyzer. The amplitude histogram
 takes, for each valid decode output, the even sample y[2j] at address
 {P0[3:0], (y[2j] + 128) >> 3}, where P0 is its level number, when
 ``CTRL.amp_hist_enable`` is 1. ``CTRL.edge_hist_enable`` gates the edge
-events in the same way. A bin saturates at 0xFFFFFFFF.
+events in the same way. A bin saturates at 0xFFFFFFFF and keeps that value
+until the next clear, so a bin that reads 0xFFFFFFFF has lost updates.
 
 An update is a four-stage pipeline: read, register the read data at the
 macro, increment, write. The 2P macro's clock-to-output is 6.56 ns at the
@@ -538,14 +599,21 @@ again while an earlier update is in flight takes the newest in-flight value,
 so updates to one bin in consecutive cycles all count. The macro's read of an
 address that is being written in the same cycle is never used.
 
-A clear pass writes 0 to all 512 bins in 512 cycles. It runs after every
-``clk`` reset and after ``COMMAND.hist_clear``. A dump freezes the unit's
-updates, lets the pipeline drain, and reads every bin in address order onto
-the results stream. Updates that arrive while the unit is frozen, dumping or
-clearing are counted as dropped (``HIST_DROPPED``), so the bin totals plus the
-dropped updates equal the updates offered since the last clear. A dump that is
-requested during a clear pass starts after it. A clear that is requested
-during a dump starts after the dump.
+A clear pass writes 0 to all 512 bins, one bin per cycle. It runs after every
+``clk`` reset and after ``COMMAND.hist_clear``. A reset empties the update
+pipeline and a clear command cancels every update in flight, so no count from
+before a clear reaches a bin after it. The pass that follows a reset drops the
+updates offered in the first 511 cycles after the domain leaves reset, which
+are steps 0 to 510 when ``fe_valid`` is high from the release on. The pass
+that follows a clear command drops the updates of the 512 cycles after the
+cycle in which the clear takes effect, and the update of that cycle counts
+nowhere. A dump freezes the unit's updates, lets the pipeline drain, and reads
+every bin in address order onto the results stream. Updates that arrive while
+the unit is frozen, dumping or clearing are counted as dropped
+(``HIST_DROPPED``), so the bin totals plus the dropped updates equal the
+updates offered since the last clear, as long as no bin has saturated. A dump
+that is requested during a clear pass starts after it. A clear that is
+requested during a dump starts after the dump.
 
 Results stream
 ~~~~~~~~~~~~~~
@@ -641,9 +709,12 @@ Power
 -----
 
 Metal1 follow-pin rails feed the cells. TopMetal1 vertical straps are the
-block's supply pins, since the chip connects from TopMetal2. Metal5 horizontal
-straps over the whole core connect TopMetal1 to the rails and to the SRAMs'
-Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS).
+block's supply pins, since the chip connects from TopMetal2. Each rail rises to
+TopMetal1 through a via stack where a TopMetal1 strap of its net crosses it.
+Metal5 horizontal straps over the whole core, each halfway between two rails,
+connect TopMetal1 to the SRAMs' Metal4 supply pins (``VDD!`` and ``VDDARRAY!``
+to VDD, ``VSS!`` to VSS). Lying between the rails, their TopVia1 arrays keep
+clear of the rails' stacks.
 Strap widths are sized for the kit's DC current-density limits at the
 workload's power. Static IR drop is at most 2% per rail. Signals route on
 Metal1 to TopMetal1.
