@@ -490,7 +490,8 @@ When one write sets several bits, the actions are taken in bit order.
 ``SNAP_STEPS`` is the number of steps before the snapshot's cycle. Tap and
 level writes take ``pwdata[11:0]`` and ``CTRL`` takes ``pwdata[8:0]``.
 Counters are 32 bits and wrap, apart from the histogram bins, which
-saturate.
+saturate at 0xFFFFFFFF. Once a bin of a unit reads 0xFFFFFFFF, its bin totals
+and ``HIST_DROPPED_*`` no longer add up to the updates offered.
 
 Requests that meet
 ------------------
@@ -535,6 +536,8 @@ its first bin has been read.
      - ignored
    * - an update offered while its unit is frozen, dumping or clearing
      - counted in ``HIST_DROPPED_*``, not in a bin
+   * - an update of a bin that reads 0xFFFFFFFF
+     - the bin keeps 0xFFFFFFFF and the update is counted nowhere
    * - a corrected word against an alignment buffer write
      - the write takes the port; the read waits and ``ecc_ready`` may drop
    * - an APB access while ``rst_n`` is asserted or the reset clear pass runs
