@@ -59,7 +59,8 @@
       "tb/sqa_tb_capture.sv",
       "tb/sqa_tb_ecc.sv",
       "tb/sqa_tb_results.sv",
-      "tb/sqa_tb_samples.sv"
+      "tb/sqa_tb_samples.sv",
+      "tb/sqa_tb_hist_clear.sv"
     ],
     "inc": [],
     "data": [

@@ -536,6 +536,9 @@ its first bin has been read.
      - ignored
    * - an update offered while its unit is frozen, dumping or clearing
      - counted in ``HIST_DROPPED_*``, not in a bin
+   * - an update in the first 511 cycles after ``rst_n`` is released and
+       synchronized
+     - counted in ``HIST_DROPPED_*``, because the unit is in its clear pass
    * - an update of a bin that reads 0xFFFFFFFF
      - the bin keeps 0xFFFFFFFF and the update is counted nowhere
    * - a corrected word against an alignment buffer write

@@ -3,7 +3,8 @@
 import os
 
 from sqa_model import (Analyzer, RegisterError, ADDRESS_COMMAND, ADDRESS_SNAP_BITS, ADDRESS_SNAP_CYCLES,
-                       ADDRESS_SNAP_STEPS, COMMAND_EDGE_HIST_DUMP, COMMAND_AMP_HIST_DUMP, COMMAND_SNAPSHOT,
+                       ADDRESS_SNAP_STEPS, ADDRESS_DROPPED_EDGE, ADDRESS_DROPPED_AMP, COMMAND_EDGE_HIST_DUMP,
+                       COMMAND_AMP_HIST_DUMP, COMMAND_EDGE_HIST_CLEAR, COMMAND_AMP_HIST_CLEAR, COMMAND_SNAPSHOT,
                        COMMAND_STATS_CLEAR)
 
 WRITE = 0x01
@@ -17,12 +18,13 @@ RES_READY = 0x08
 DUMP_TOTAL = 0x09
 READ_ANY = 0x0A
 SNAPSHOT = 0x0B
+CLEAR_TOTAL = 0x0C
 END = 0xFF
 
 OP_NAMES = {WRITE: 'WRITE', READ: 'READ', WRITE_ERROR: 'WRITE_ERROR', READ_ERROR: 'READ_ERROR',
             WAIT_IDLE: 'WAIT_IDLE', EXPECT_DUMP: 'EXPECT_DUMP', WRITE_ASYNC: 'WRITE_ASYNC',
             RES_READY: 'RES_READY', DUMP_TOTAL: 'DUMP_TOTAL', READ_ANY: 'READ_ANY',
-            SNAPSHOT: 'SNAPSHOT', END: 'END'}
+            SNAPSHOT: 'SNAPSHOT', CLEAR_TOTAL: 'CLEAR_TOTAL', END: 'END'}
 ANY_DUMP = 0xFFFFFFFF
 ECC_END = 0xFFFFFFFF
 
@@ -83,6 +85,7 @@ class Progress:
         self.pending = {0: [], 1: []}
         self.async_snapshot = False
         self.quiet = []
+        self.cleared_async = set()
 
 
 def counted_edges(model, first, last):
@@ -133,7 +136,8 @@ def perform(case, model, record, progress):
             progress.async_snapshot = False
     elif op == READ:
         snapshot = record.a & 0xFFC in (ADDRESS_SNAP_BITS, ADDRESS_SNAP_STEPS) and progress.async_snapshot
-        if record.a & 0xFFC == ADDRESS_SNAP_CYCLES or snapshot:
+        dropped = {ADDRESS_DROPPED_EDGE: 0, ADDRESS_DROPPED_AMP: 1}.get(record.a & 0xFFC)
+        if record.a & 0xFFC == ADDRESS_SNAP_CYCLES or snapshot or dropped in progress.cleared_async:
             record.op = READ_ANY
             record.b = 0
         else:
@@ -149,7 +153,15 @@ def perform(case, model, record, progress):
     elif op == WRITE_ASYNC:
         assert record.a == ADDRESS_COMMAND
         allowed = COMMAND_EDGE_HIST_DUMP | COMMAND_AMP_HIST_DUMP | COMMAND_SNAPSHOT | COMMAND_STATS_CLEAR
-        assert not record.b & ~allowed
+        clears = COMMAND_EDGE_HIST_CLEAR | COMMAND_AMP_HIST_CLEAR
+        assert not record.b & ~(allowed | clears)
+        # the bench learns the step of a clear in traffic from a snapshot in the same write
+        if record.b & clears:
+            assert record.b & COMMAND_SNAPSHOT and not record.b & allowed & ~COMMAND_SNAPSHOT
+            for unit, bit in ((0, COMMAND_EDGE_HIST_CLEAR), (1, COMMAND_AMP_HIST_CLEAR)):
+                if record.b & bit:
+                    progress.cleared_async.add(unit)
+            model.write(ADDRESS_COMMAND, record.b & clears)
         for unit, bit in ((0, COMMAND_EDGE_HIST_DUMP), (1, COMMAND_AMP_HIST_DUMP)):
             if record.b & bit:
                 pending[unit].append(None)
@@ -162,15 +174,19 @@ def perform(case, model, record, progress):
         progress.async_snapshot = True
     elif op == EXPECT_DUMP:
         dump = pending[record.a].pop(0)
-        if dump is None or record.b == ANY_DUMP:
+        if dump is None or record.b == ANY_DUMP or record.a in progress.cleared_async:
             record.b = ANY_DUMP
         else:
             record.b = len(case.dumps)
             case.dumps.append(dump[1])
     elif op == DUMP_TOTAL:
         dump = pending[record.a].pop(0)
-        assert dump is not None
+        assert dump is not None and record.a not in progress.cleared_async
         record.b = dump[2]
+    elif op == CLEAR_TOTAL:
+        dump = pending[record.a].pop(0)
+        assert dump is not None and record.a in progress.cleared_async
+        record.b = 0
 
 
 def hex_lines(values, digits):
@@ -201,6 +217,8 @@ def write_files(case, directory, generator_note):
             text += ' ' + r.note
         lines.append(text)
     emit('commands.hex', lines)
+    if hasattr(case, 'offers'):
+        emit('offers.hex', ['%08X%08X' % (edge, amp) for edge, amp in case.offers])
     dump_lines = []
     for k, dump in enumerate(case.dumps):
         dump_lines.append('// dump %d' % k)

@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from channel import (ChannelBits, ReadChannel, gaussian_step, ramp_step, pairs, corrected_words,
                      shift_edges, buffer_write_step, RUN_WEIGHTS_FLAT, FORWARD_OFFSET)
 from case import (Case, Record, execute, write_files, WRITE, READ, READ_ERROR, WRITE_ERROR, WAIT_IDLE,
-                  EXPECT_DUMP, WRITE_ASYNC, RES_READY, DUMP_TOTAL, READ_ANY, SNAPSHOT)
+                  EXPECT_DUMP, WRITE_ASYNC, RES_READY, DUMP_TOTAL, READ_ANY, SNAPSHOT, CLEAR_TOTAL)
 from sqa_model import (Analyzer, ADDRESS_COMMAND, ADDRESS_CTRL, ADDRESS_STATUS, ADDRESS_TAP,
                        ADDRESS_LEVEL, ADDRESS_ERR_CLASS, ADDRESS_ERR_BITS, ADDRESS_ERR_TOTAL,
                        ADDRESS_ERR_LOCK, ADDRESS_SNAP_BITS, ADDRESS_SNAP_CYCLES, ADDRESS_SNAP_STEPS,
@@ -450,6 +450,105 @@ def hist_repeat():
     return case
 
 
+# after a clk reset the clear pass drops the updates of the first 511 cycles
+RESET_CLEAR_CYCLES = 511
+
+
+def reset_traffic():
+    steps = 9000
+    checked = 4000
+    clear = 5500
+    rng = np.random.default_rng(119)
+    channel = ChannelBits(2 * steps + 64, rng)
+    samples = channel_samples(workload_read_channel(120), channel.bits, steps)
+    case = Case('reset_traffic', samples, RESET_TRAFFIC_TEXT)
+    case.final_checks(checked, addresses())
+    case.add(WRITE, checked, ADDRESS_COMMAND, ALL_DUMPS, 'dump both for the totals')
+    case.add(DUMP_TOTAL, checked, 0)
+    case.add(DUMP_TOTAL, checked, 1)
+    case.add(WRITE_ASYNC, clear, ADDRESS_COMMAND, ALL_CLEARS | COMMAND_SNAPSHOT, 'clear both in traffic')
+    case.add(WAIT_IDLE, steps)
+    case.add(WRITE, steps, ADDRESS_COMMAND, ALL_DUMPS, 'dump both after the clear')
+    case.add(CLEAR_TOTAL, steps, 0)
+    case.add(CLEAR_TOTAL, steps, 1)
+    case.final_checks(steps, addresses())
+    case.channel = channel
+    return case
+
+
+def reset_traffic_offers(case):
+    """Runs the case with the clear pass after reset in its first cycles and
+    keeps, for every step, the updates that each unit was offered before it."""
+    offers = [(0, 0)]
+    before = {}
+
+    def start(model, n):
+        for unit in (model.hist_edge, model.hist_amp):
+            unit.clearing = n < RESET_CLEAR_CYCLES
+        before[n] = (model.hist_edge.offered, model.hist_amp.offered)
+
+    def end(model, n):
+        edge, amp = offers[-1]
+        offers.append((edge + model.hist_edge.offered - before[n][0], amp + model.hist_amp.offered - before[n][1]))
+
+    model = execute(case, hook=start, after=end)
+    case.offers = offers
+    edge_steps = sorted(set(e[0] for e in model.edge_events if len(e) == 4))
+    boundary = [n for n in edge_steps if RESET_CLEAR_CYCLES - 2 <= n <= RESET_CLEAR_CYCLES + 1]
+    assert boundary == list(range(RESET_CLEAR_CYCLES - 2, RESET_CLEAR_CYCLES + 2)), boundary
+    case.facts.append('edge updates dropped by the clear pass after reset: %d (steps 0 to %d), edge updates in steps %s'
+                      % (offers[RESET_CLEAR_CYCLES][0], RESET_CLEAR_CYCLES - 1, boundary))
+    return model
+
+
+def edge_noise():
+    steps = 9000
+    clean = 2500
+    seed = 171
+    rng = np.random.default_rng(seed)
+    channel = ChannelBits(2 * steps + 64, rng)
+    quiet = workload_read_channel(seed + 1).samples(channel.bits, 2 * steps)
+    noisy = workload_read_channel(seed + 1, noise=60.0).samples(channel.bits, 2 * steps)
+    samples = pairs(list(quiet[:2 * clean]) + list(noisy[2 * clean:]))
+    case = Case('edge_noise', samples, EDGE_NOISE_TEXT)
+    case.final_checks(steps, addresses())
+    case.channel = channel
+    case.clean = clean
+    return case
+
+
+def tentative_runs(model):
+    """Edges of the tentative stream as (step of the pair, bit, run length)."""
+    edges = []
+    last = 0
+    previous = None
+    for q in sorted(p for p in model.tentative_bits if p >= 0):
+        value = model.tentative_bits[q]
+        for i in (0, 1):
+            bit = (value >> i) & 1
+            k = 2 * q + i
+            if previous is not None and bit != previous:
+                edges.append((q, k, k - last))
+                last = k
+            previous = bit
+    return edges
+
+
+def check_edge_noise(case, model):
+    """The tentative stream holds runs of one bit, some of them with both
+    edges in one step, and the quiet part holds the 9T runs of frame syncs."""
+    edges = tentative_runs(model)
+    one_bit = [(q, k) for q, k, length in edges if length == 1]
+    same_step = [(q, k) for q, k in one_bit if k % 2 == 1 and (q, k - 1) in {(e[0], e[1]) for e in edges}]
+    nine = [k for q, k, length in edges if length == 9 and q < case.clean]
+    events = [e for e in model.edge_events if e[2] == 'one-bit run']
+    assert len(one_bit) >= 10 and same_step and len(nine) >= 4, (len(one_bit), len(same_step), len(nine))
+    assert len(events) == len(one_bit), (len(events), len(one_bit))
+    case.facts.append('tentative runs of one bit: %d, %d of them with both edges in one step, first at bits %s'
+                      % (len(one_bit), len(same_step), [k for _, k in one_bit[:6]]))
+    case.facts.append('tentative 9T runs in the quiet part (class 7): %d, at bits %s' % (len(nine), nine[:8]))
+
+
 def registers():
     steps = 1500
     rng = np.random.default_rng(71)
@@ -604,6 +703,20 @@ Every register: reset values, unmapped addresses, read-only writes, CTRL,
 taps and levels with sign extension, snapshots, commands, and writes in
 traffic (centre tap, level 15, adaptation off at step 1,200).
 """
+RESET_TRAFFIC_TEXT = """
+Workload channel, 9,000 steps, no corrected words, with fe_valid held high
+from the first cycle after a rst_n that the bench asserts in traffic. The
+clear pass after that reset drops the edge updates of the first 511 cycles.
+Exact checks at step 4,000, then both histograms are cleared in traffic at
+about step 5,500 with a snapshot in the same write, and at the end the bins
+and dropped counts are checked against the updates offered since the clear
+(offers.hex gives the updates offered to each unit before every step).
+"""
+EDGE_NOISE_TEXT = """
+Workload channel, 9,000 steps, noise 8 rms for the first 2,500 steps and 60
+rms after that, so the tentative decisions change survivor between steps and
+show runs of one bit. The quiet part holds the 9T runs of the frame syncs.
+"""
 CONVERGE_TEXT = """
 Workload channel from reset with the presets and the reset CTRL: taps and
 levels read every 2,000 steps.
@@ -624,6 +737,8 @@ RUNS = {
     'gaps': lambda: workload('gaps', gap_seed=12),
     'registers': registers,
     'converge': converge,
+    'reset_traffic': reset_traffic,
+    'edge_noise': edge_noise,
 }
 
 
@@ -685,8 +800,10 @@ def check_hist_repeat(case, model):
 
 def build(name):
     case = RUNS[name]()
-    model = execute(case)
+    model = reset_traffic_offers(case) if name == 'reset_traffic' else execute(case)
     case.facts += check(case, model)
+    if name == 'edge_noise':
+        check_edge_noise(case, model)
     if name == 'edges':
         errors, _ = detection_errors(model, case.channel.bits, first_pair=0)
         assert errors == 0, 'noiseless channel detected with errors'

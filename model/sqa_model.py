@@ -77,15 +77,19 @@ class Histogram:
         self.bins = [0] * 512
         self.dropped = 0
         self.offered = 0
+        self.clearing = False
 
     def clear(self):
         self.bins = [0] * 512
         self.dropped = 0
         self.offered = 0
 
+    # a case that runs traffic through a clear pass sets clearing for its steps
     def update(self, address):
         self.offered += 1
-        if self.bins[address] < MASK32:
+        if self.clearing:
+            self.dropped = (self.dropped + 1) & MASK32
+        elif self.bins[address] < MASK32:
             self.bins[address] += 1
 
     def dump(self):

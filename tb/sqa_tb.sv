@@ -149,6 +149,8 @@ module sqa_tb;
     .cap_out (cap_out)
   );
 
+  sqa_tb_hist_clear u_hist_clear ();
+
   string test;
   real pclk_start_ns = 0;
 
@@ -651,6 +653,7 @@ module sqa_tb;
   localparam logic [7:0] OP_DUMP_TOTAL = 8'h09;
   localparam logic [7:0] OP_READ_ANY = 8'h0A;
   localparam logic [7:0] OP_SNAPSHOT = 8'h0B;
+  localparam logic [7:0] OP_CLEAR_TOTAL = 8'h0C;
   localparam logic [7:0] OP_END = 8'hFF;
 
   string folder;
@@ -759,6 +762,9 @@ module sqa_tb;
   bit async_snapshot = 0;
   logic [31:0] snapshots[$][3];
 
+  // a pass that starts on traffic already running leaves the samples alone
+  bit samples_continue = 0;
+
   task automatic run_pass(output bit restarted);
     logic [7:0] op;
     logic [31:0] a;
@@ -774,7 +780,8 @@ module sqa_tb;
     snapshots.delete();
     u_results.clear();
     u_results.set_ready(0, 0);
-    u_samples.restart();
+    if (!samples_continue)
+      u_samples.restart();
     u_ecc.restart();
     previous_step = -1;
     previous_op = 0;
@@ -878,6 +885,8 @@ module sqa_tb;
         snapshot(where);
         async_snapshot = 1;
       end
+      OP_CLEAR_TOTAL:
+        u_hist_clear.clear_total(int'(a), n, where);
       default:
         fail($sformatf("%s: unknown op", where));
     endcase
@@ -1133,6 +1142,8 @@ module sqa_tb;
     interrupt_step = -1;
     check_sender_count = 1;
     run_pass(restarted);
+    check_sender_count = 0;
+    u_hist_clear.reset_in_traffic(3300, 5200);
   endtask
 
   task automatic test_registers_run();
@@ -1312,8 +1323,20 @@ module sqa_tb;
     run_case(name);
     if (name == "workload" || name == "gaps")
       report_throughput(name == "workload");
-    if (name == "edges")
+    if (name == "edges") begin
       check_edge_means();
+      edge_noise();
+    end
+  endtask
+
+  // tentative decisions with runs of one bit, from a core reset
+  task automatic edge_noise();
+    core_reset_assert(2700);
+    u_samples.halt();
+    wait_clk(8);
+    core_reset_release(900);
+    wait_core_ready();
+    run_case("edge_noise");
   endtask
 
   initial begin
