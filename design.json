@@ -60,7 +60,8 @@
       "tb/sqa_tb_ecc.sv",
       "tb/sqa_tb_results.sv",
       "tb/sqa_tb_samples.sv",
-      "tb/sqa_tb_hist_clear.sv"
+      "tb/sqa_tb_hist_clear.sv",
+      "tb/sqa_tb_reset_width.sv"
     ],
     "inc": [],
     "data": [

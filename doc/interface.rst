@@ -496,8 +496,10 @@ and ``HIST_DROPPED_*`` no longer add up to the updates offered.
 Requests that meet
 ------------------
 
-Each reset must stay asserted for at least two periods of the slower clock,
-so that both sides' synchronizers see it. A dump's header word is sent once
+``rst_n`` and ``presetn`` must each stay asserted for at least 40 ns (two
+``pclk`` periods), so that the synchronizers of both domains see every reset.
+A shorter pulse is outside this document, and the bridge can then carry out
+the last access again. A dump's header word is sent once
 its first bin has been read.
 
 .. list-table::

@@ -1,8 +1,5 @@
 `timescale 1ns/1ps
 
-// Bins near the top of their range cannot be reached through the block in a
-// simulation, so this bench loads them into the kit's SRAM model behind one
-// histogram unit and then updates them through its ports.
 module sqa_histogram_tb;
 
   localparam real CLK_PERIOD_NS = 8.695;
@@ -63,6 +60,8 @@ module sqa_histogram_tb;
   // expected bins, kept as the bench offers updates
   longint expected [512];
 
+  // A bin reaches the top of its range only after 2^32 updates, so the
+  // bench writes it into the kit's SRAM model instead.
   task automatic load(int address, logic [31:0] value);
     dut.u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address] = value;
     expected[address] = value;

@@ -151,6 +151,8 @@ module sqa_tb;
 
   sqa_tb_hist_clear u_hist_clear ();
 
+  sqa_tb_reset_width u_reset_width ();
+
   string test;
   real pclk_start_ns = 0;
 
@@ -1072,6 +1074,8 @@ module sqa_tb;
       apb_event_steps.push_back(step_count * i / 6);
     run_pass(restarted);
     check(apb_events == 5, $sformatf("%0d of 5 presetn events happened", apb_events));
+    u_reset_width.presetn_sweep();
+    u_reset_width.below_minimum_all();
   endtask
 
   // rst_n alone while traffic runs, at a swept phase of the clk period
@@ -1144,6 +1148,7 @@ module sqa_tb;
     run_pass(restarted);
     check_sender_count = 0;
     u_hist_clear.reset_in_traffic(3300, 5200);
+    u_reset_width.core_reset_sweep();
   endtask
 
   task automatic test_registers_run();

@@ -1,8 +1,5 @@
 `timescale 1ns/1ps
 
-// Histogram clears that meet traffic: a core reset with fe_valid held high
-// throughout, and a clear command in traffic. The bench top provides the
-// case files, the senders and the pass of records.
 module sqa_tb_hist_clear
   import sqa_tb_pkg::*;
 ();
