@@ -142,3 +142,59 @@ status column says whether that test or run exists and what it last showed.
        specification defines results in mode ``func`` alone.
      - ``test=test_mode`` checks resets, the bridge and the capture path
      - accepted
+   * - DR-17
+     - Found in a second review of the plan. A core reset alone in
+       mid-traffic with ``fe_valid`` held high, or a clear command in
+       traffic, could let an update read a bin before the clear pass writes
+       0 and write the old count plus one after it.
+     - serious
+     - None needed. A reset empties the update pipeline and a clear command
+       cancels the updates in flight, and updates during a clear pass are
+       dropped. The specification now gives the dropped cycles: 511 after a
+       reset, 512 after a clear command.
+     - ``test=reset_core``: ``rst_n`` in traffic with ``fe_valid`` high
+       throughout, exact dumps against the model (257 edge updates dropped
+       after the reset), then both units cleared in traffic, with dropped
+       updates and bin totals against the model's offered updates
+     - passes
+   * - DR-18
+     - Found in a second review of the plan. No minimum reset width was
+       specified. A ``presetn`` pulse that only the ``clk`` side's
+       synchronizer sees, or an ``rst_n`` pulse that only the ``pclk`` side's
+       sees, returns one toggle alone to 0 after an odd number of transfers,
+       and the ``clk`` side carries out the last access again.
+     - serious
+     - Each reset must stay low for at least 40 ns, two ``pclk`` periods,
+       which both synchronizers see. The ``pclk`` side's toggle is then at 0
+       before the ``clk`` side samples it again. Shorter pulses are outside
+       the specification, which states their outcome.
+     - ``test=reset_apb`` (``presetn`` of 40 ns swept over two ``pclk``
+       periods, idle and with a write waiting), ``test=reset_core`` (``rst_n``
+       of 40 ns swept over the ``clk`` period), each after three transfers
+       that end with a snapshot write
+     - passes at 40 ns. Both runs also apply the four pulses that one domain
+       alone sees, and the two named above repeat the write, as stated
+   * - DR-19
+     - Found in a second review of the plan. Tentative decisions can show
+       runs of one bit when the best state changes between steps, with two
+       edges in one step, while the histogram takes one update per step and
+       has no class for them.
+     - minor
+     - None needed. The specification already drops the edge that ends a run
+       of one bit while it still ends the run, so a step offers at most one
+       edge, and runs of 9T and longer go to class 7 and the long-run count.
+     - ``test=edges``, second case with noise of 60 LSB rms: 23 runs of one
+       bit, 13 of them with both edges in one step, and six 9T sync runs,
+       with the counters and the edge histogram against the model
+     - passes
+   * - DR-20
+     - Found in a second review of the plan. A bin updated in every cycle
+       passes 2^32 after 37 s, and the result was not defined.
+     - minor
+     - A bin saturates at 0xFFFFFFFF, under consecutive updates through the
+       in-flight values too. The sum of bins and dropped updates holds only
+       while no bin reads 0xFFFFFFFF, so a saturated bin is its own flag.
+     - histogram unit testbench: bins loaded to 0xFFFFFFFC to 0xFFFFFFFF in
+       the SRAM model, consecutive and alternating updates, a dump and a
+       clear
+     - passes, run by hand, not yet in ``make checks``
