@@ -230,12 +230,19 @@ a comment.
      - 32 bits
      - 513 for each expected dump
      - header and bins 0 to 511, dump k at records 513k to 513k + 512
+   * - offers.hex
+     - 64 bits
+     - one for each step n and one for N, in reset_traffic only
+     - updates offered to the edge histogram before step n in bits 63:32, to
+       the amplitude histogram in bits 31:0
 
 N, the number of steps, is the step field of the END record. The largest run
 has 30,000 steps, 1,497 corrected words, 620 records and 6 dumps.
 
 The testbench waits after reset until a read of ``ID`` ends without
-``pslverr``, so the clear passes have ended before pair 0. A pair is driven for
+``pslverr``, so the clear passes have ended before pair 0. The one exception
+is reset_traffic, whose pair 0 is sampled in the first cycle after a core
+reset, and whose model drops the histogram updates of steps 0 to 510. A pair is driven for
 one cycle with ``fe_valid`` = 1, so the cycle after it is the step. At the
 boundary of step n, pairs 0 to n-1 have been driven and pair n has not.
 Corrected word i may be presented from step o_i on, its offer step, and only
@@ -326,6 +333,12 @@ that it receives and hands them to the dump records in order of arrival.
      - 0
      - 0
      - writes ``COMMAND.snapshot`` and reads the three snapshot registers; ``SNAP_BITS`` equals 2 max(0, ``SNAP_STEPS`` - 771)
+   * - 0C
+     - CLEAR_TOTAL
+     - yes
+     - unit
+     - 0
+     - after a WRITE_ASYNC of the unit's clear and ``COMMAND.snapshot``, whose ``SNAP_STEPS`` gives the clear's step S: the unit's next dump sums to the updates of steps S + 513 to N - 1 and its ``HIST_DROPPED`` register to those of steps S + 1 to S + 512, from offers.hex
    * - FF
      - END
      -
@@ -394,6 +407,14 @@ register and an exact dump of both histograms.
      - 24,000
      - workload
      - taps and levels read every 2,000 steps from reset
+   * - reset_traffic
+     - 9,000
+     - workload
+     - in the reset_core run: ``fe_valid`` held high through a core reset, exact checks at step 4,000, both histograms cleared in traffic, totals at the end
+   * - edge_noise
+     - 9,000
+     - workload, noise 60 rms from step 2,500
+     - in the edges run: tentative decisions with runs of one bit, some with both edges in one step
 
 The twelfth bench run, ``test_mode``, has no case files. With ``test_mode`` at
 1 the clock gates are open, so the step-enabled registers load in every cycle
