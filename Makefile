@@ -59,16 +59,22 @@ route: $(BUILD)/5_route.odb
 finish: $(BUILD)/final.gds $(BUILD)/final.png
 
 STAGE_INPUTS_cts = flow/cts.tcl flow/corners.tcl flow/wire_rc.tcl flow/stage_report.tcl flow/area.tcl constraints/func.sdc
-STAGE_INPUTS_route = flow/route.tcl flow/extracted_repair.tcl flow/extract.tcl flow/corners.tcl flow/wire_rc.tcl \
-  flow/stage_report.tcl flow/area.tcl constraints/func.sdc
+STAGE_INPUTS_route = flow/route.tcl flow/route_settings.tcl flow/corners.tcl flow/wire_rc.tcl flow/stage_report.tcl \
+  flow/area.tcl constraints/func.sdc
+STAGE_INPUTS_route_repair = flow/route_repair.tcl flow/route_settings.tcl flow/extracted_repair.tcl flow/extract.tcl \
+  flow/corners.tcl flow/wire_rc.tcl flow/stage_report.tcl flow/area.tcl constraints/func.sdc
 STAGE_INPUTS_finish = flow/finish.tcl flow/libraries.tcl
 
 $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(BUILD)/cts.stamp
 	$(call run,BUILD_DIR=$(BUILD) $(OPENROAD) flow/cts.tcl,$(BUILD)/cts.log)
 	@head -13 $(BUILD)/4_cts.rpt
 
-$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(BUILD)/route.stamp
+$(BUILD)/5_1_route.odb: $(BUILD)/4_cts.odb $(BUILD)/route.stamp
 	$(call run,BUILD_DIR=$(BUILD) $(OPENROAD) flow/route.tcl,$(BUILD)/route.log)
+	@head -13 $(BUILD)/5_route_repair.rpt
+
+$(BUILD)/5_route.odb: $(BUILD)/5_1_route.odb $(BUILD)/route_repair.stamp
+	$(call run,BUILD_DIR=$(BUILD) $(OPENROAD) flow/route_repair.tcl,$(BUILD)/route_repair.log)
 	@head -13 $(BUILD)/5_route.rpt
 
 $(BUILD)/final.odb: $(BUILD)/5_route.odb $(BUILD)/finish.stamp

@@ -6,20 +6,7 @@ source flow/wire_rc.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
-set_dont_use [get_lib_cells {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*
-  sg13g2_antennanp sg13g2_dfrbp_2}]
-set_dont_touch [get_nets -of_objects [get_pins {*first_stage/Q}]]
-
-# layers
-# TopMetal2 belongs to the chip. Metal1 holds the cell pins and rails and is left to pin access. Clock nets stay
-# on Metal4 and Metal5, as the tree was estimated.
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
-
-# Metal2 and Metal3 carry most pin access under the dense logic, and the detailed router spends most of its time
-# there when they are filled, so global routing plans on about a third of Metal2's tracks and half of Metal3's.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+source flow/route_settings.tcl
 
 # global route
 # It stops on overflow, so that detailed routing starts only on a routable placement.
@@ -73,10 +60,6 @@ while {[check_antennas] && $antenna_rounds < 2} {
   incr antenna_rounds
 }
 
-source flow/extracted_repair.tcl
-check_antennas -report_file $build/5_route_antennas.rpt
-write_db $build/5_route.odb
-
-# slack on the final wires
-read_extracted $build/5_route.odb
-stage_report $build/5_route.rpt
+# The repair on extracted parasitics runs in a session of its own on this database. In the same session, the
+# second detailed_route crashed in pin access (signal 11 in FlexGCWorker::initDesign).
+write_db $build/5_1_route.odb
