@@ -1,4 +1,4 @@
-set_thread_count 8
+set_thread_count 4
 set build $::env(BUILD_DIR)
 source flow/corners.tcl
 read_db $build/3_place.odb
@@ -36,8 +36,9 @@ set_wire_rc -clock -layers {Metal4 Metal5}
 # trees of clk and pclk
 # Every cell drives at most 8 pins, the kit's fanout limit, so leaf clusters hold 8 sinks. A buffer every 200 um
 # keeps the trunk's slew far under the limit on Metal4 and Metal5, with fewer levels than at 100 um. Gated
-# branches are balanced against the free registers.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+# branches are balanced against the free registers. Trunk levels use sg13g2_buf_16, since with sg13g2_buf_8 the
+# capture registers on the 500 um trunk nets of the middle band saw 145 ps of clock slew at the slow corner.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
   -distance_between_buffers 200 -balance_levels -apply_ndr none -repair_clock_nets
 
@@ -109,6 +110,159 @@ foreach {iterm root} $memory_clock_pins {
       [[lindex $nearest_free 0] getName] [lindex $nearest_free 1]]
   }
 }
+
+# far loads on repeaters
+# The tree builder splits each branch into halves of similar sink count, so a gated net with two distant groups
+# gets leaf nets that cross between them. The error counter's reversal store has its 512 registers in the east
+# and its control registers 1.2 mm away in the west. Its leaf nets reached 1.6 mm, with 152 ps of clock slew
+# at sign-off and registers 0.3 ns late. Loads more than 400 um from their driver go on a repeater halfway to
+# them, which hangs one tree level higher for every 800 um. That brought those registers back within 0.1 ns of
+# the tree's mean arrival at the slow corner.
+proc distance {from to} {
+  lassign [$from getAvgXY] found from_x from_y
+  lassign [$to getAvgXY] found to_x to_y
+  return [ord::dbu_to_microns [expr {abs($from_x - $to_x) + abs($from_y - $to_y)}]]
+}
+
+proc tree_net {net} {
+  set driver [$net getFirstOutput]
+  return [expr {[$net getSigType] eq "CLOCK" && $driver ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]]}]
+}
+
+set far_limit 400.0
+set groups {}
+foreach net [$block getNets] {
+  if {![tree_net $net]} {
+    continue
+  }
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [distance [$net getFirstOutput] $iterm] > $far_limit} {
+      lappend far $iterm
+    }
+  }
+  while {[llength $far] > 0} {
+    set group {}
+    set rest {}
+    foreach iterm $far {
+      if {[distance [lindex $far 0] $iterm] <= $far_limit} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    lappend groups $net $group
+    set far $rest
+  }
+}
+
+set repeaters 0
+foreach {net group} $groups {
+  set farthest 0.0
+  set x 0
+  set y 0
+  foreach iterm $group {
+    set farthest [expr {max($farthest, [distance [$net getFirstOutput] $iterm])}]
+    lassign [$iterm getAvgXY] found load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set parent $net
+  for {set level 0} {$level < 1 + int($farthest / 800.0)} {incr level} {
+    set up [[[[$parent getFirstOutput] getInst] findITerm A] getNet]
+    if {![tree_net $up] || [llength [$up getITerms]] > 8} {
+      break
+    }
+    set parent $up
+  }
+  lassign [[$parent getFirstOutput] getAvgXY] found parent_x parent_y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "clkbuf_far_$repeaters"]
+  set output [odb::dbNet_create $block "clknet_far_$repeaters"]
+  $output setSigType CLOCK
+  $buffer setLocation [expr {($x / [llength $group] + $parent_x) / 2}] [expr {($y / [llength $group] + $parent_y) / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $output
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  puts [format "cts: %d loads of %s up to %.0f um away on a repeater from %s" [llength $group] [$net getName] \
+    $farthest [$parent getName]]
+  incr repeaters
+}
+
+# buffers left with only dummy loads
+set sources {}
+foreach {net group} $groups {
+  lappend sources $net
+}
+foreach net [lsort -unique $sources] {
+  set used 0
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    } elseif {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummies [$iterm getInst]
+    } else {
+      set used 1
+    }
+  }
+  if {$used} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  puts "cts: [$driver getName] removed with [llength $dummies] dummy loads"
+  foreach inst [concat $dummies [list $driver]] {
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+}
+
+# leaf buffers for registers on trunk nets
+# Registers with no neighbour within the cluster diameter hang straight on a trunk net, one buffer level ahead of
+# the rest. They were the earliest of the tree, 80 ps ahead of all others at the slow corner.
+set trunk_leaves 0
+foreach net [$block getNets] {
+  if {![tree_net $net]} {
+    continue
+  }
+  set buffers 0
+  set registers {}
+  set x 0
+  set y 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm getIoType] ne "INPUT" || [string match clkload* [[$iterm getInst] getName]]} {
+      continue
+    } elseif {[string match sg13g2_buf_* $master]} {
+      incr buffers
+    } elseif {[string match sg13g2_*df* $master]} {
+      lappend registers $iterm
+      lassign [$iterm getAvgXY] found load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+  }
+  if {$buffers == 0 || [llength $registers] == 0} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "clkbuf_trunk_$trunk_leaves"]
+  set output [odb::dbNet_create $block "clknet_trunk_$trunk_leaves"]
+  $output setSigType CLOCK
+  $buffer setLocation [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  incr trunk_leaves
+}
+puts "cts: $trunk_leaves leaf buffers for registers on trunk nets"
+
 global_connect
 detailed_placement
 
