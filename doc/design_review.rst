@@ -172,8 +172,9 @@ status column says whether that test or run exists and what it last showed.
        periods, idle and with a write waiting), ``test=reset_core`` (``rst_n``
        of 40 ns swept over the ``clk`` period), each after three transfers
        that end with a snapshot write
-     - passes at 40 ns. Both runs also apply the four pulses that one domain
-       alone sees, and the two named above repeat the write, as stated
+     - passes at 40 ns. ``test=reset_apb`` also applies the four pulses that
+       one domain alone sees, and the two named above repeat the write, as
+       stated
    * - DR-19
      - Found in a second review of the plan. Tentative decisions can show
        runs of one bit when the best state changes between steps, with two
