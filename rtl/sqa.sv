@@ -82,6 +82,7 @@ module sqa #(
   logic             err_armed;
   logic             err_locked;
   logic             err_overflow;
+  logic             err_lock_failure;
 
   // histograms and results
   logic        edge_hist_valid;
@@ -306,7 +307,8 @@ module sqa #(
     .error_lock       (error_lock),
     .armed            (err_armed),
     .locked           (err_locked),
-    .overflow         (err_overflow)
+    .overflow         (err_overflow),
+    .lock_failure     (err_lock_failure)
   );
 
   // histogram events
@@ -444,7 +446,8 @@ module sqa #(
     .error_lock         (error_lock),
     .err_armed          (err_armed),
     .err_locked         (err_locked),
-    .err_overflow       (err_overflow)
+    .err_overflow       (err_overflow),
+    .err_lock_failure   (err_lock_failure)
   );
 
 endmodule

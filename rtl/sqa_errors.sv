@@ -17,7 +17,8 @@ module sqa_errors (
   output logic [31:0]    error_lock,
   output logic           armed,
   output logic           locked,
-  output logic           overflow
+  output logic           overflow,
+  output logic           lock_failure
 );
 
   logic        forward_valid;
@@ -43,6 +44,9 @@ module sqa_errors (
   logic [3:0]  lock_offset;
   logic [31:0] lock_bits;
   logic [15:0] lock_tail;
+  logic        lock_cancel;
+  logic        lock_failed;
+  logic [5:0]  lock_best;
 
   logic        read_candidate;
   logic        read_prefetch;
@@ -98,6 +102,7 @@ module sqa_errors (
   logic        compare_finishing;
   logic        armed_next;
   logic        overflow_next;
+  logic        failure_next;
   logic        ready_next;
 
   function automatic logic in_range(input logic [9:0] value, input logic [9:0] low, input logic [9:0] high);
@@ -142,7 +147,7 @@ module sqa_errors (
     .eligible        (eligible),
     .lock_snapshot   (lock_snapshot),
     .lock_request    (lock_request),
-    .lock_cancel     (err_start),
+    .lock_cancel     (lock_cancel),
     .lock_word       (corrected_word),
     .accept_word     (accept_word),
     .lock_busy       (lock_busy),
@@ -153,8 +158,13 @@ module sqa_errors (
     .lock_offset     (lock_offset),
     .lock_late       (lock_late),
     .lock_bits       (lock_bits),
-    .lock_tail       (lock_tail)
+    .lock_tail       (lock_tail),
+    .lock_failed     (lock_failed),
+    .lock_best       (lock_best)
   );
+
+  // a start or a stop drops a lock in progress with its held word
+  assign lock_cancel = err_start || err_stop;
 
   // buffer port, writes first
   assign read_candidate = !buffer_write && fetch_request;
@@ -222,7 +232,7 @@ module sqa_errors (
       accepted <= accept && !err_start;
       if (lock_snapshot) begin
         corrected_word <= ecc_data;
-        accepted_counted <= armed && !err_stop && !overflow;
+        accepted_counted <= armed && !err_stop && !overflow && !lock_failure;
         accepted_first <= !locked;
         accepted_late <= late_now;
         accepted_lost <= lost_needed;
@@ -334,29 +344,34 @@ module sqa_errors (
   // status
   assign armed_next = !err_stop && (err_start || armed);
   assign overflow_next = !err_start && (overflow || word_overflow || lock_overflow);
+  assign failure_next = !err_start && (lock_failure || lock_failed);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
       overflow <= 1'b0;
+      lock_failure <= 1'b0;
       locked <= 1'b0;
       error_lock <= 32'd0;
     end else begin
       armed <= armed_next;
       overflow <= overflow_next;
+      lock_failure <= failure_next;
       if (err_start) begin
         locked <= 1'b0;
         error_lock <= 32'd0;
       end else if (lock_done && lock_found) begin
         locked <= 1'b1;
         error_lock <= {26'd0, lock_errors};
+      end else if (lock_failed) begin
+        error_lock <= {26'd0, lock_best};
       end
     end
   end
 
   // ecc_ready is a flop, so it moves only after a clock edge
   always_comb begin
-    if (!armed_next || overflow_next) begin
+    if (!armed_next || overflow_next || failure_next) begin
       ready_next = 1'b1;
     end else if (err_start) begin
       ready_next = eligible;

@@ -59,7 +59,8 @@ module sqa_regs #(
   input  logic [31:0]            error_lock,
   input  logic                   err_armed,
   input  logic                   err_locked,
-  input  logic                   err_overflow
+  input  logic                   err_overflow,
+  input  logic                   err_lock_failure
 );
 
   logic        handshake_reset_n;
@@ -149,7 +150,7 @@ module sqa_regs #(
 
   assign read_source[0] = 32'h53510100;
   assign read_source[1] = 32'(EQ_TAPS);
-  assign read_source[2] = {24'd0, err_overflow, err_locked, err_armed, amp_dumping, edge_dumping, amp_clearing, edge_clearing, decoding};
+  assign read_source[2] = {23'd0, err_lock_failure, err_overflow, err_locked, err_armed, amp_dumping, edge_dumping, amp_clearing, edge_clearing, decoding};
   assign read_source[3] = {23'd0, control};
   assign read_source[4] = '0;
   assign read_source[5] = snap_bits;

@@ -28,10 +28,14 @@ module sqa_sync_search (
   output logic [3:0]  lock_offset,
   output logic        lock_late,
   output logic [31:0] lock_bits,
-  output logic [15:0] lock_tail
+  output logic [15:0] lock_tail,
+  output logic        lock_failed,
+  output logic [5:0]  lock_best
 );
 
   localparam int SLOTS = 5;
+  localparam logic [5:0] LOCK_LIMIT = 6'd1;
+  localparam logic [10:0] LOCK_WAIT_LAST = 11'd2047;
 
   logic        step_clk;
   logic [3:0]  run_length;
@@ -57,6 +61,7 @@ module sqa_sync_search (
   logic [31:0] slot_bits       [SLOTS];
   logic [15:0] slot_tail       [SLOTS];
   logic        slot_chosen     [SLOTS];
+  logic        slot_tried      [SLOTS];
   logic [5:0]  slot_errors     [SLOTS];
 
   logic [9:0]  slot_age        [SLOTS];
@@ -66,6 +71,7 @@ module sqa_sync_search (
   logic        slot_eligible   [SLOTS];
   logic        slot_fetch      [SLOTS];
   logic        slot_replaced   [SLOTS];
+  logic        slot_fresh      [SLOTS];
   logic [8:0]  slot_key        [SLOTS];
 
   logic [2:0]  fetch_slot;
@@ -83,8 +89,14 @@ module sqa_sync_search (
   logic        slot_late       [SLOTS];
   logic        lock_ready;
   logic        lock_count;
+  logic        lock_retrying;
+  logic        retry_start;
+  logic        fresh_any;
+  logic [10:0] wait_steps;
+  logic        wait_over;
   logic [2:0]  winner;
   logic [8:0]  winner_key;
+  logic        winner_valid;
 
   function automatic logic in_range(input logic [9:0] value, input logic [9:0] low, input logic [9:0] high);
     return value >= low && value <= high;
@@ -162,6 +174,7 @@ module sqa_sync_search (
       slot_eligible[s] = slot_valid[s] && (slot_stale[s] || in_range(slot_age[s], {8'd0, slot_needed[s]}, 10'd1015));
       slot_fetch[s] = slot_valid[s] && !slot_stale[s] && slot_issued[s] != slot_needed[s] && in_range(fetch_age[s], 10'd1, 10'd512);
       slot_replaced[s] = sync_found && allocate_slot == s[2:0];
+      slot_fresh[s] = slot_eligible[s] && !slot_tried[s] && !slot_replaced[s];
     end
   end
 
@@ -249,12 +262,17 @@ module sqa_sync_search (
     end
   end
 
-  // any candidate ready for the first corrected word
+  // any candidate ready for the first corrected word, and any not yet
+  // compared with a held one
   always_comb begin
     eligible = 1'b0;
+    fresh_any = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
       if (slot_eligible[s] && !slot_replaced[s]) begin
         eligible = 1'b1;
+      end
+      if (slot_fresh[s]) begin
+        fresh_any = 1'b1;
       end
     end
   end
@@ -269,35 +287,56 @@ module sqa_sync_search (
     end
   end
 
+  // held first word against later candidates
+  assign retry_start = lock_retrying && !wait_over && fresh_any;
+  assign lock_failed = lock_retrying && wait_over && !lock_cancel;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lock_waiting <= 1'b0;
       lock_counted <= 1'b0;
       lock_selected <= 1'b0;
+      lock_retrying <= 1'b0;
       for (int s = 0; s < SLOTS; s++) begin
         slot_chosen[s] <= 1'b0;
+        slot_tried[s] <= 1'b0;
         slot_errors[s] <= 6'd0;
       end
     end else if (lock_cancel) begin
       lock_selected <= 1'b0;
       lock_waiting <= 1'b0;
       lock_counted <= 1'b0;
+      lock_retrying <= 1'b0;
       for (int s = 0; s < SLOTS; s++) begin
         slot_chosen[s] <= 1'b0;
+        slot_tried[s] <= 1'b0;
       end
     end else begin
       lock_counted <= lock_count;
       lock_selected <= lock_counted;
       if (lock_count) begin
         lock_waiting <= 1'b0;
-      end else if (lock_request) begin
+      end else if (lock_request || retry_start) begin
         lock_waiting <= 1'b1;
+      end
+      if (lock_done && !lock_found) begin
+        lock_retrying <= 1'b1;
+      end else if (retry_start || lock_failed) begin
+        lock_retrying <= 1'b0;
       end
       for (int s = 0; s < SLOTS; s++) begin
         if (slot_replaced[s]) begin
           slot_chosen[s] <= 1'b0;
-        end else if (lock_snapshot) begin
-          slot_chosen[s] <= slot_eligible[s];
+          slot_tried[s] <= 1'b0;
+        end else begin
+          if (lock_snapshot) begin
+            slot_chosen[s] <= slot_eligible[s];
+          end else if (retry_start) begin
+            slot_chosen[s] <= slot_fresh[s];
+          end
+          if (lock_count && slot_chosen[s]) begin
+            slot_tried[s] <= 1'b1;
+          end
         end
         if (lock_count) begin
           slot_errors[s] <= ones(slot_bits[s] ^ lock_word);
@@ -306,8 +345,23 @@ module sqa_sync_search (
     end
   end
 
+  // Steps since the first word was taken. wait_over rises after the last step
+  // of the wait, so a candidate written in that step is still compared.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_steps <= 11'd0;
+      wait_over <= 1'b0;
+    end else if (lock_request) begin
+      wait_steps <= {10'd0, step};
+      wait_over <= 1'b0;
+    end else if (step && !wait_over) begin
+      wait_steps <= wait_steps + 11'd1;
+      wait_over <= wait_steps == LOCK_WAIT_LAST;
+    end
+  end
+
   assign lock_count = (lock_request || lock_waiting) && lock_ready;
-  assign lock_busy = lock_waiting || lock_counted || lock_selected;
+  assign lock_busy = lock_waiting || lock_counted || lock_selected || lock_retrying;
   assign lock_done = lock_selected;
 
   // fewest errors, newest among equals
@@ -325,6 +379,8 @@ module sqa_sync_search (
     end
   end
 
+  assign winner_valid = winner_key != 9'h1ff;
+
   function automatic logic [2:0] recency(input logic [2:0] next_slot, input logic [2:0] slot);
     logic [3:0] distance;
     distance = {1'b0, next_slot} + 4'd9 - {1'b0, slot};
@@ -336,10 +392,12 @@ module sqa_sync_search (
     return distance[2:0];
   endfunction
 
-  // lateness of the first word against each candidate
+  // Lateness of the first word against each candidate. A candidate that
+  // completes while the word is held gives a negative lateness, which wraps
+  // to 704..1023.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      slot_late[s] = slot_stale[s] || in_range(accept_word - slot_word[s] - {8'd0, slot_needed[s]} + 10'd1, 10'd513, 10'd1015);
+      slot_late[s] = slot_stale[s] || in_range(accept_word - slot_word[s] - {8'd0, slot_needed[s]} + 10'd1, 10'd513, 10'd703);
     end
   end
 
@@ -351,8 +409,19 @@ module sqa_sync_search (
       selected_late <= 1'b0;
     end else begin
       selected_slot <= winner;
-      selected_found <= winner_key != 9'h1ff && !slot_replaced[winner];
+      selected_found <= winner_valid && winner_key[8:3] <= LOCK_LIMIT && !slot_replaced[winner];
       selected_late <= slot_late[winner];
+    end
+  end
+
+  // fewest disagreeing bits over every candidate compared
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_best <= 6'h3f;
+    end else if (lock_cancel) begin
+      lock_best <= 6'h3f;
+    end else if (lock_counted && winner_valid && winner_key[8:3] < lock_best) begin
+      lock_best <= winner_key[8:3];
     end
   end
 
