@@ -117,6 +117,7 @@ def execute(case, hook=None, after=None, stop=None):
                 after(model, n)
     for first in progress.quiet:
         assert not counted_edges(model, first, first + QUIET_STEPS), 'edge counted near step %d' % first
+    case.taken = [r['step'] for r in model.ecc_log if 'word' in r]
     return model
 
 
@@ -207,7 +208,13 @@ def write_files(case, directory, generator_note):
 
     emit('samples.hex', ['%04X' % (((x1 & 0xFF) << 8) | (x0 & 0xFF)) for x0, x1 in case.pairs])
     emit('gaps.hex', ['%02X' % g for g in case.gaps])
-    emit('ecc.hex', ['%08X%08X' % (offer, word) for offer, word in case.ecc]
+    # A word that the model takes after its offer step carries the delay in
+    # the upper half of the step field, and one that it never takes carries
+    # the delay to the last step.
+    taken = getattr(case, 'taken', [])
+    delays = [(taken[i] if i < len(taken) else steps) - offer for i, (offer, _) in enumerate(case.ecc)]
+    assert all(0 <= delay < 0x10000 and offer < 0x10000 for delay, (offer, _) in zip(delays, case.ecc))
+    emit('ecc.hex', ['%04X%04X%08X' % (delay, offer, word) for delay, (offer, word) in zip(delays, case.ecc)]
          + ['%08X%08X // end' % (ECC_END, 0)])
     lines = []
     for r in case.records + [Record(END, steps)]:
@@ -255,7 +262,7 @@ def load(directory, name=None):
     pairs = [(to_signed(v & 0xFF), to_signed(v >> 8)) for v in samples]
     case = Case(name or os.path.basename(directory.rstrip('/')), pairs, '')
     case.gaps = read_hex(os.path.join(directory, 'gaps.hex'))
-    case.ecc = [(v >> 32, v & 0xFFFFFFFF) for v in read_hex(os.path.join(directory, 'ecc.hex'))
+    case.ecc = [((v >> 32) & 0xFFFF, v & 0xFFFFFFFF) for v in read_hex(os.path.join(directory, 'ecc.hex'))
                 if v >> 32 != ECC_END]
     for v in read_hex(os.path.join(directory, 'commands.hex')):
         op = v >> 88

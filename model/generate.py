@@ -10,7 +10,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from channel import (ChannelBits, ReadChannel, gaussian_step, ramp_step, pairs, corrected_words,
-                     shift_edges, buffer_write_step, RUN_WEIGHTS_FLAT, FORWARD_OFFSET)
+                     shift_edges, buffer_write_step, RUN_WEIGHTS_FLAT, FORWARD_OFFSET, FRAME_BITS)
 from case import (Case, Record, execute, write_files, WRITE, READ, READ_ERROR, WRITE_ERROR, WAIT_IDLE,
                   EXPECT_DUMP, WRITE_ASYNC, RES_READY, DUMP_TOTAL, READ_ANY, SNAPSHOT, CLEAR_TOTAL)
 from sqa_model import (Analyzer, ADDRESS_COMMAND, ADDRESS_CTRL, ADDRESS_STATUS, ADDRESS_TAP,
@@ -19,7 +19,7 @@ from sqa_model import (Analyzer, ADDRESS_COMMAND, ADDRESS_CTRL, ADDRESS_STATUS, 
                        ADDRESS_DROPPED_EDGE, ADDRESS_DROPPED_AMP, ADDRESS_EDGE_COUNT, ADDRESS_EDGE_SUM,
                        COMMAND_STATS_CLEAR, COMMAND_EDGE_HIST_CLEAR, COMMAND_AMP_HIST_CLEAR,
                        COMMAND_EDGE_HIST_DUMP, COMMAND_AMP_HIST_DUMP, COMMAND_ERR_START,
-                       COMMAND_ERR_STOP, COMMAND_SNAPSHOT, CTRL_RESET, NOMINAL_LEVELS, signed)
+                       COMMAND_ERR_STOP, COMMAND_SNAPSHOT, CTRL_RESET, NOMINAL_LEVELS, LOCK_WAIT, signed)
 
 TAPS = 5
 CENTRE = (TAPS - 1) // 2
@@ -252,6 +252,70 @@ def ecc_late():
     case.final_checks(steps, addresses())
     case.expect_lock = locks
     case.channel = channel
+    return case
+
+
+def lagging_words(bits, sync, count, lag):
+    """Corrected words from channel bit `sync` on, each offered `lag` steps
+    after the step that samples its last bit."""
+    words = corrected_words(bits, sync, count, 0)
+    return [((sync + 32 * i + 31) // 2 + lag, value) for i, (_, value) in enumerate(words)]
+
+
+def held_lock(model):
+    return [r for r in model.ecc_log if r.get('action') == 'held' or 'locked_step' in r]
+
+
+def ecc_lag():
+    rng = np.random.default_rng(131)
+    steps = 9000
+    channel = ChannelBits(2 * steps + 64, rng)
+    sync = channel.sync_after(9000)
+    count = (2 * (steps - 510) - 31 - sync) // 32 + 1
+    words = lagging_words(channel.bits, sync, count, 500)
+    stopped = lagging_words(channel.bits, sync - FRAME_BITS, 20, 500)
+    samples = channel_samples(workload_read_channel(132), channel.bits, steps)
+    case = Case('ecc_lag', samples, ECC_LAG_TEXT)
+    stop = stopped[0][0] + 200
+    case.add(WRITE, stopped[0][0] - 40, ADDRESS_COMMAND, COMMAND_ERR_START, 'err_start, stopped while held')
+    case.add(WRITE, stop, ADDRESS_COMMAND, COMMAND_ERR_STOP, 'err_stop with the first word held')
+    add_error_reads(case, stop, 'after err_stop')
+    first_offer = words[0][0]
+    assert first_offer - 40 > stopped[-1][0]
+    case.add(WRITE, first_offer - 40, ADDRESS_COMMAND, COMMAND_ERR_START, 'err_start')
+    locked = buffer_write_step(sync + 31) + 200
+    add_error_reads(case, locked, 'after the lock')
+    case.ecc = stopped + words
+    case.final_checks(steps, addresses())
+    case.expect_lock = [sync + FORWARD_OFFSET]
+    case.expect_held = [sync + FORWARD_OFFSET]
+    case.channel = channel
+    return case
+
+
+def ecc_sync():
+    rng = np.random.default_rng(141)
+    steps = 12000
+    channel = ChannelBits(2 * steps + 64, rng)
+    clean = channel.sync_after(3000)
+    clean_words = corrected_words(channel.bits, clean, 60, 1000)
+    damaged = channel.sync_after(2 * clean_words[-1][0] - 2000)
+    samples_bits = channel.bits.copy()
+    samples_bits[damaged + 8] ^= 1
+    damaged_words = sync_words(channel.bits, damaged, 1000, steps - 300)
+    samples = channel_samples(workload_read_channel(142), samples_bits, steps)
+    case = Case('ecc_sync', samples, ECC_SYNC_TEXT)
+    case.add(WRITE, clean_words[0][0] - 40, ADDRESS_COMMAND, COMMAND_ERR_START, 'err_start, clean sync')
+    add_error_reads(case, clean_words[-1][0] + 64, 'clean sync')
+    assert damaged_words[0][0] - 40 > clean_words[-1][0] + 64
+    case.add(WRITE, damaged_words[0][0] - 40, ADDRESS_COMMAND, COMMAND_ERR_START, 'err_start, damaged sync')
+    for wait in (1000, LOCK_WAIT - 48, LOCK_WAIT + 48):
+        add_error_reads(case, damaged_words[0][0] + wait, '%d steps after the first word' % wait)
+    case.ecc = clean_words + damaged_words
+    case.final_checks(steps, addresses())
+    case.expect_lock = [clean + FORWARD_OFFSET]
+    case.expect_failure = damaged_words[0][0]
+    case.channel = types.SimpleNamespace(bits=samples_bits, syncs=channel.syncs)
     return case
 
 
@@ -667,6 +731,23 @@ fe_valid held high. Three err_start runs of 60 corrected words: at lateness
 3,592, at 4,096, and at 4,096 for 20 words and 4,097 after that, which sets
 the overflow flag and stops the count.
 """
+ECC_LAG_TEXT = """
+fe_valid held high. Corrected words run 500 steps behind the samples: each
+is offered 500 steps after the step that samples its last bit, so the first
+word arrives before the detected copy of its sync is in the buffer. A first
+start, one frame earlier, is stopped with err_stop while its first word is
+held. The second start, at the first frame sync after channel bit 9,000, must
+hold its first word and lock when the detected copy arrives. The samples end
+while corrected words are still offered, and the bench then checks that
+ecc_ready stays low until err_stop, which releases the waiting words.
+"""
+ECC_SYNC_TEXT = """
+fe_valid held high, corrected words 1,000 steps late. A count of 60 words on a
+clean frame sync, then err_start on a frame sync whose first 9T run the
+samples shorten by one bit, as a detection error would, so its detected copy
+is no candidate. No candidate qualifies, the lock fails after its wait, and
+the remaining corrected words are accepted and dropped.
+"""
 EDGES_TEXT = """
 Noiseless ramp channel (linear transitions over 2T, amplitude 64) with every
 edge 0.1T late, and run lengths 2T to 8T equally likely. The channel is
@@ -731,6 +812,8 @@ RUNS = {
                                      (ADDRESS_TAP, 0xFF8, 'tap 0')]),
     'ecc_early': ecc_early,
     'ecc_late': ecc_late,
+    'ecc_lag': ecc_lag,
+    'ecc_sync': ecc_sync,
     'edges': edges,
     'dump': dump,
     'hist_repeat': hist_repeat,
@@ -754,11 +837,26 @@ def check(case, model):
     facts.append('largest path metric spread: %d' % model.max_spread)
     locks = lock_records(model)
     for k, record in enumerate(locks):
-        facts.append('lock %d: step %d, candidates %s, locked %d, lateness %d'
-                     % (k, record['step'], record['candidates'], record['position'], record['lateness']))
+        if 'position' not in record:
+            facts.append('lock %d: step %d, candidates %s, none within the limit'
+                         % (k, record['step'], record['candidates']))
+            continue
+        line = ('lock %d: step %d, candidates %s, locked %d, lateness %d'
+                % (k, record['step'], record['candidates'], record['position'], record['lateness']))
+        if 'locked_step' in record:
+            line += ', word held until step %d' % record['locked_step']
+        facts.append(line)
+    failures = [r for r in model.ecc_log if r.get('action') == 'lock failed']
+    for record in failures:
+        facts.append('lock failed: step %d, fewest disagreeing bits %d' % (record['step'], record['best']))
     if hasattr(case, 'expect_lock'):
-        found = [r['position'] for r in locks]
+        found = [r['position'] for r in locks if 'position' in r]
         assert found == case.expect_lock, (found, case.expect_lock)
+    if hasattr(case, 'expect_held'):
+        held = [r['position'] for r in locks if 'locked_step' in r]
+        assert held == case.expect_held, (held, case.expect_held)
+    if hasattr(case, 'expect_failure'):
+        assert [r['step'] - case.expect_failure for r in failures] == [LOCK_WAIT], failures
     overflows = [r for r in model.ecc_log if r.get('action') == 'overflow']
     if overflows:
         facts.append('first overflow: step %d, lateness %d' % (overflows[0]['step'], overflows[0]['lateness']))

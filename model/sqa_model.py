@@ -11,6 +11,8 @@ BUFFER_LATENCY = 1035
 BUFFER_WORDS = 512
 LATENESS_LIMIT = 4096
 CANDIDATES = 5
+LOCK_LIMIT = 1
+LOCK_WAIT = 2048
 
 ID_VALUE = 0x53510100
 CTRL_RESET = 0x1C9
@@ -173,6 +175,8 @@ class Analyzer:
         self.armed = False
         self.locked = False
         self.overflow = False
+        self.lock_failed = False
+        self.held = None
         self.lock_position = None
         self.word_index = 0
         self.run_value = None
@@ -366,11 +370,12 @@ class Analyzer:
             self.buffer[word_number % BUFFER_WORDS] = value
             self.buffer_writes[word_number] = s
 
-        # corrected words accepted in this step
-        while self.ecc_queue and self.ecc_queue[0][0] == s:
-            _, word = self.ecc_queue.pop(0)
-            self.accept(word, s)
-        assert not self.ecc_queue or self.ecc_queue[0][0] > s
+        # corrected words taken in this step
+        if self.held is not None:
+            self.retry_lock(s)
+        while self.ecc_queue and self.ecc_queue[0][0] <= s and self.ready(s):
+            offer, word = self.ecc_queue.pop(0)
+            self.accept(word, s, offer)
 
         # commit
         self.y_history = [self.y_pair] + self.y_history[:-1]
@@ -493,34 +498,83 @@ class Analyzer:
         assert step >= self.steps
         self.ecc_queue.append((step, word))
 
-    def accept(self, word, s):
-        record = {'step': s, 'word': word, 'armed': self.armed}
+    def candidates(self, s):
+        """Candidates whose 32 bits are in the buffer by step s."""
+        return [position for position, detected_step in self.syncs[-CANDIDATES:]
+                if detected_step <= s and self.buffer_word_step(position + 31) <= s]
+
+    def ready(self, s):
+        """ecc_ready for the next corrected word in step s."""
+        if not self.armed or self.overflow or self.lock_failed:
+            return True
+        if self.held is not None:
+            return False
+        if not self.locked:
+            return bool(self.candidates(s))
+        position = self.lock_position + 32 * self.word_index
+        return self.buffer_word_step(position + 31) <= s
+
+    def compare_candidates(self, positions, word):
+        """Fewest disagreeing bits, the newest among equals."""
+        best = None
+        for position in positions:
+            difference = bin(self.detected_word(position) ^ word).count('1')
+            if best is None or difference <= best[0]:
+                best = (difference, position)
+        return best
+
+    def accept(self, word, s, offer=None):
+        record = {'step': s, 'offer': s if offer is None else offer, 'word': word, 'armed': self.armed}
         self.ecc_log.append(record)
-        if not self.armed or self.overflow:
+        if not self.armed or self.overflow or self.lock_failed:
             record['action'] = 'dropped'
             return
         if not self.locked:
-            usable = []
-            for position, detected_step in self.syncs[-CANDIDATES:]:
-                if detected_step <= s and self.buffer_word_step(position + 31) <= s:
-                    usable.append(position)
+            usable = self.candidates(s)
             assert usable, 'no frame sync candidate for the first corrected word'
-            best = None
-            for position in usable:
-                difference = bin(self.detected_word(position) ^ word).count('1')
-                if best is None or difference <= best[0]:
-                    best = (difference, position)
-            self.locked = True
-            self.lock_position = best[1]
-            self.error_lock = best[0]
-            self.word_index = 0
-            self.run_value = None
+            best = self.compare_candidates(usable, word)
             record['candidates'] = usable
+            self.held = {'word': word, 'step': s, 'tried': set(usable), 'best': best[0], 'record': record}
+            if best[0] > LOCK_LIMIT:
+                record['action'] = 'held'
+                return
+            self.lock(best, s)
+        self.compare(word, s, record)
+
+    def retry_lock(self, s):
+        """The held first word against each candidate that is written later."""
+        held = self.held
+        new = [p for p in self.candidates(s) if p not in held['tried']]
+        if new:
+            held['tried'].update(new)
+            best = self.compare_candidates(new, held['word'])
+            held['best'] = min(held['best'], best[0])
+            if best[0] <= LOCK_LIMIT:
+                record = held['record']
+                record['candidates'] = record['candidates'] + new
+                record['locked_step'] = s
+                self.lock(best, held['step'])
+                self.compare(held['word'], held['step'], record)
+                return
+        if s - held['step'] >= LOCK_WAIT:
+            self.lock_failed = True
+            self.error_lock = held['best']
+            self.held = None
+            self.ecc_log.append({'step': s, 'action': 'lock failed', 'best': self.error_lock})
+
+    def lock(self, best, s):
+        self.held = None
+        self.locked = True
+        self.lock_position = best[1]
+        self.error_lock = best[0]
+        self.word_index = 0
+        self.run_value = None
+
+    def compare(self, word, s, record):
         position = self.lock_position + 32 * self.word_index
         lateness = s - self.buffer_word_step(position + 31)
         record['position'] = position
         record['lateness'] = lateness
-        assert lateness >= 0, 'corrected word offered before its detected bits were written'
         if lateness > LATENESS_LIMIT:
             self.overflow = True
             record['action'] = 'overflow'
@@ -547,7 +601,7 @@ class Analyzer:
 
     def status(self):
         return ((self.steps >= 3 * SEGMENT) | (self.armed << 5) | (self.locked << 6)
-                | (self.overflow << 7))
+                | (self.overflow << 7) | (self.lock_failed << 8))
 
     def read(self, address):
         address &= 0xFFC
@@ -638,12 +692,15 @@ class Analyzer:
             self.armed = True
             self.locked = False
             self.overflow = False
+            self.lock_failed = False
+            self.held = None
             self.lock_position = None
             self.run_value = None
             self.run_length = 0
             self.run_errors = 0
         if data & COMMAND_ERR_STOP:
             self.armed = False
+            self.held = None
         if data & COMMAND_SNAPSHOT:
             self.snap_bits = self.detected_bits
             self.snap_steps = self.steps & MASK32

@@ -1323,6 +1323,66 @@ module sqa_tb;
     check_ecc_idle_accepts("after the resets");
   endtask
 
+  // error counter: ecc_ready after an overflow, a corrected stream that runs
+  // ahead of the detected one, the end of a measurement, and a failed lock
+  task automatic test_ecc_late();
+    test_case("ecc_late");
+    check_ecc_idle_accepts("after an overflow");
+    restart_core();
+    check_ecc_idle_accepts("before err_start");
+    run_case("ecc_lag");
+    ecc_end_of_count();
+    restart_core();
+    run_case("ecc_sync");
+    check_ecc_idle_accepts("after a lock failure");
+  endtask
+
+  task automatic restart_core();
+    core_reset_assert(3300);
+    u_samples.halt();
+    u_ecc.halt();
+    wait_clk(8);
+    core_reset_release(1100);
+    wait_core_ready();
+  endtask
+
+  // The samples have stopped with corrected words still offered. Their
+  // detected bits stay in the pipeline, so ecc_ready stays low until err_stop,
+  // which drops the waiting words and leaves the counts as they are.
+  task automatic ecc_end_of_count();
+    logic [31:0] status;
+    logic [31:0] bits;
+    logic [31:0] total;
+    int taken;
+    int held_cycles;
+    taken = u_ecc.taken;
+    held_cycles = 0;
+    for (int i = 0; i < 3000; i++) begin
+      @(posedge clk);
+      if (ecc_valid && !ecc_ready)
+        held_cycles++;
+    end
+    check(held_cycles == 3000 && u_ecc.taken == taken,
+          $sformatf("samples stopped: ecc_ready low in %0d of 3000 cycles with a word offered, %0d words taken",
+                    held_cycles, u_ecc.taken - taken));
+    u_apb.read(STATUS, status);
+    check(status[5] && status[6] && !status[7] && !status[8],
+          $sformatf("STATUS 0x%08h with the samples stopped, expected armed and locked", status));
+    u_apb.read(ERR_BITS, bits);
+    u_apb.read(ERR_TOTAL, total);
+    u_apb.write(COMMAND, ERR_STOP);
+    for (int i = 0; i < 2000 && u_ecc.next_word < u_ecc.words; i++)
+      @(posedge clk);
+    check(u_ecc.next_word == u_ecc.words,
+          $sformatf("%0d of %0d corrected words taken after err_stop", u_ecc.next_word, u_ecc.words));
+    check(u_ecc.next_word > taken, "no corrected word was waiting at err_stop");
+    u_apb.read_expect(ERR_BITS, bits, "ERR_BITS after err_stop");
+    u_apb.read_expect(ERR_TOTAL, total, "ERR_TOTAL after err_stop");
+    u_apb.read(STATUS, status);
+    check(!status[5], $sformatf("STATUS 0x%08h after err_stop", status));
+    check_ecc_idle_accepts("after err_stop at the end of a measurement");
+  endtask
+
   task automatic test_case(string name);
     power_up();
     run_case(name);
@@ -1358,7 +1418,8 @@ module sqa_tb;
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "test_mode": test_test_mode();
-      "workload", "gaps", "ecc_early", "ecc_late", "edges", "dump", "hist_repeat", "converge": test_case(test);
+      "ecc_late": test_ecc_late();
+      "workload", "gaps", "ecc_early", "edges", "dump", "hist_repeat", "converge": test_case(test);
       default: fail($sformatf("unknown test '%s'", test));
     endcase
     finish_run();

@@ -11,8 +11,10 @@ module sqa_tb_ecc
   input  logic        ecc_ready
 );
 
-  // a record holds the offer step in [63:32] and the word in [31:0]; the list
-  // ends with offer step FFFFFFFF
+  // a record holds the offer step in [47:32] and the word in [31:0]; the list
+  // ends with FFFFFFFF in [63:32]. Bits [63:48] give how many steps after its
+  // offer the model takes the word, which is more than 0 when the word waits
+  // for its detected bits or for a lock.
   logic [63:0] records[0:4095];
   int words = 0;
   int next_word = 0;
@@ -46,7 +48,11 @@ module sqa_tb_ecc
   endtask
 
   function automatic longint offer_step(int i);
-    return longint'(records[i][63:32]);
+    return longint'(records[i][47:32]);
+  endfunction
+
+  function automatic longint due_step(int i);
+    return longint'(records[i][47:32]) + longint'(records[i][63:48]);
   endfunction
 
   // word i is offered from the cycle after the edge that sampled pair o_i
@@ -68,9 +74,9 @@ module sqa_tb_ecc
     end
   end
 
-  // every word offered before step n has been taken
+  // every word that the model takes before step n has been taken
   function automatic bit caught_up(int n);
-    return next_word >= words || offer_step(next_word) >= longint'(n);
+    return next_word >= words || due_step(next_word) >= longint'(n);
   endfunction
 
 endmodule
