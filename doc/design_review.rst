@@ -142,6 +142,42 @@ status column says whether that test or run exists and what it last showed.
        specification defines results in mode ``func`` alone.
      - ``test=test_mode`` checks resets, the bridge and the capture path
      - accepted
+   * - DR-15
+     - Found in a second review of the plan. Detected bits reach the alignment
+       buffer about 1,040 steps after their samples. With the corrected stream
+       500 steps behind the samples, its first sync arrives before the
+       detected copy of that sync is buffered, so every candidate is an older
+       sync, and the one that disagreed least was locked with no limit. About
+       half of all bits then counted as errors. The same happens at any
+       lateness when noise has damaged the detected copy of the sync.
+     - serious
+     - A candidate is locked only when at most one bit disagrees. Otherwise
+       the counter keeps the first word with ``ecc_ready`` low and compares
+       each later candidate for 2,048 steps, then sets the sticky
+       ``err_lock_failed`` flag and drops words until the next start. The
+       specification states the chance of a wrong lock.
+     - ``test=ecc_late``, with the ``ecc_lag`` case (500 steps behind the
+       samples, and a start stopped while its first word is kept) and the
+       ``ecc_sync`` case (damaged sync, lock failure after the wait)
+     - passes. Before the fix the design locked 6 bits off and counted 3,611
+       of 7,200 bits as errors in ``ecc_lag``, and locked a wrong sync and
+       overflowed in ``ecc_sync``
+   * - DR-16
+     - Found in a second review of the plan. When ``fe_valid`` stops, the
+       detected bits of the last steps never reach the alignment buffer, so a
+       corrected word that needs them waits with ``ecc_ready`` low and the ECC
+       decoder stalls. The level of ``ecc_ready`` before a start and after an
+       overflow was not stated.
+     - minor
+     - ``ecc_ready`` is 1 whenever no count is active. A measurement ends with
+       ``COMMAND.err_stop``, which releases the port and drops the waiting
+       words, and the last steps' bits are not compared. A flush that steps
+       the detector without samples is not built, because its samples would
+       enter every statistic.
+     - ``test=ecc_late``: ``ecc_ready`` after an overflow, before a start,
+       after a failed lock, and held low for 3,000 cycles at the end of
+       ``ecc_lag`` until ``err_stop``; ``test=registers``
+     - passes; the flush is not built
    * - DR-17
      - Found in a second review of the plan. A core reset alone in
        mid-traffic with ``fe_valid`` held high, or a clear command in

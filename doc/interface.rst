@@ -201,7 +201,11 @@ high. Data is held while valid is high and ready is low.
 The corrected-bit stream carries the channel bits that the ECC decoder
 re-encodes, as NRZ levels, 32 per word, bit 0 first in time. After
 ``COMMAND.err_start`` its first word must start at a frame sync. It may run
-0 to 4,096 steps late, as the specification defines lateness.
+0 to 4,096 steps late, as the specification defines lateness, or ahead of the
+detected bits, in which case each word waits with ``ecc_ready`` low until its
+detected bits are in the alignment buffer. ``ecc_ready`` is 1 whenever no
+count is active: before the first ``COMMAND.err_start``, after
+``COMMAND.err_stop``, after an overflow and after a failed lock.
 
 The results stream carries histogram dumps. Each dump is a header word
 followed by 512 bins in address order.
@@ -367,7 +371,8 @@ are sign-extended on read. Bits not listed read 0.
      - ``ERR_LOCK``
      - RO
      - 0
-     - disagreeing bits of the locked candidate in the first word
+     - disagreeing bits of the locked candidate in the first word; after a
+       failed lock the fewest of any candidate compared, 63 if none was
 
 Edge class c is 7 * polarity + (run length - 2), with polarity 0 for rising
 (a space ends) and 1 for falling (a mark ends). The nominal level of
@@ -407,6 +412,10 @@ level pattern i in the specification.
    * - 7
      - ``err_overflow``
      - sticky, a corrected word came too late
+   * - 8
+     - ``err_lock_failed``
+     - sticky, no candidate came within one disagreeing bit of the first
+       corrected word in the lock wait, so the count stopped
 
 ``CTRL``
 ~~~~~~~~
@@ -477,10 +486,12 @@ the ``clk`` domain. Writing 0 does nothing.
      - dump of the amplitude histogram
    * - 5
      - ``err_start``
-     - clears the error counts, lock and overflow, and arms the counter
+     - clears the error counts, lock, overflow and lock failure, and arms the
+       counter
    * - 6
      - ``err_stop``
-     - disarms the error counter, keeping its counts
+     - disarms the error counter, keeping its counts, and releases the
+       corrected-bit port
    * - 7
      - ``snapshot``
      - captures the detected bit, cycle and step counters into
@@ -545,6 +556,12 @@ its first bin has been read.
      - the bin keeps 0xFFFFFFFF and the update is counted nowhere
    * - a corrected word against an alignment buffer write
      - the write takes the port; the read waits and ``ecc_ready`` may drop
+   * - ``err_stop`` while the first corrected word is kept for the lock
+     - the word is dropped, and ``ecc_ready`` is 1 from the next cycle on
+   * - corrected words offered after ``fe_valid`` has stopped, whose detected
+       bits are still in the pipeline
+     - held with ``ecc_ready`` low while the counter is armed; ``err_stop``
+       releases the port and they are accepted and dropped
    * - an APB access while ``rst_n`` is asserted or the reset clear pass runs
      - ends with ``pslverr``, no effect
    * - an APB access in the first cycle after the core-ready flag rises in

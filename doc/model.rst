@@ -221,7 +221,9 @@ a comment.
    * - ecc.hex
      - 64 bits
      - one for each corrected word, then FFFFFFFF00000000
-     - offer step in bits 63:32, ``ecc_data`` in bits 31:0
+     - offer step in bits 47:32, ``ecc_data`` in bits 31:0, and in bits
+       63:48 the steps from the offer to the step in which the model takes
+       the word (to the last step for a word that it never takes)
    * - commands.hex
      - 96 bits
      - in order of execution, the last is END
@@ -415,6 +417,14 @@ register and an exact dump of both histograms.
      - 9,000
      - workload, noise 60 rms from step 2,500
      - in the edges run: tentative decisions with runs of one bit, some with both edges in one step
+   * - ecc_lag
+     - 9,000
+     - workload
+     - in the ecc_late run: words 500 steps behind the samples, so the first word waits for its sync; a start stopped while its first word is kept; the samples end with words still offered
+   * - ecc_sync
+     - 12,000
+     - workload
+     - in the ecc_late run: words 1,000 steps late, a clean lock, then a sync whose detected copy is damaged, so the lock fails after its wait
 
 The twelfth bench run, ``test_mode``, has no case files. With ``test_mode`` at
 1 the clock gates are open, so the step-enabled registers load in every cycle
@@ -451,6 +461,13 @@ pairs.
    * - ecc_late
      - 3 of 20,996
      - 640 bits compared in the last run, then overflow
+   * - ecc_lag
+     - 3 of 16,452
+     - 6,144 bits compared, none differ
+   * - ecc_sync
+     - 4 of 22,452
+     - 1,920 bits compared in the first run, none differ; the second start
+       fails its lock, fewest disagreeing bits 4
    * - edges
      - 0
      -
@@ -460,7 +477,13 @@ pairs.
      -
 
 The frame-sync lock takes the intended sync in each of the 23 ``err_start``
-runs that carry corrected words.
+runs that carry corrected words, and in the ecc_lag and ecc_sync cases. In
+ecc_lag no candidate is within one bit when the first word is taken, and the
+word is kept for 536 steps until the detected copy of its sync is written. In
+ecc_sync the second start compares the five candidates in the buffer when
+its first word is taken (four older syncs and the one after the damaged sync)
+and two later ones, none within one bit, and its lock fails 2,048 steps after
+the first word.
 At lateness 4,096 the intended sync is the oldest of the five candidates. In
 the last ecc_late run the first word at lateness 4,097 sets the overflow flag
 and the count stops at 20 words.

@@ -560,8 +560,8 @@ active, that is before the first ``COMMAND.err_start``, after
 is 1 from the next cycle on and every corrected word is accepted and dropped.
 
 A measurement ends with ``COMMAND.err_stop``. When ``fe_valid`` stops, the
-detected bits of about the last 1,040 steps stay in the detector pipeline and the
-reversal store until more steps come, so they never reach the buffer. A
+detected bits of about the last 1,040 steps stay in the detector pipeline and
+the reversal store until more steps come, so they never reach the buffer. A
 corrected word that needs them waits with ``ecc_ready`` low for as long as
 the counter is armed. ``COMMAND.err_stop`` releases the port, the waiting
 words are accepted and dropped, and the counts keep the words compared before
