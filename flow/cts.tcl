@@ -276,10 +276,9 @@ report_clock_skew -setup -scenes slow -digits 3 >> $build/4_cts_tree.rpt
 report_clock_skew -hold -scenes fast -digits 3 >> $build/4_cts_tree.rpt
 
 # setup and hold at both corners
-# scan_en stays free so that the shift paths get hold repair, and test_mode stays 0 as in placement. Setup repair
-# uses no buffering moves, which strung chains of single-fanout buffers on side paths.
+# scan_en stays free so that the shift paths get hold repair, and test_mode stays 0 as in placement.
 unset_case_analysis [get_ports scan_en]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.06 -max_buffer_percent 30
 detailed_placement
 check_placement -verbose

@@ -34,7 +34,7 @@ foreach net [$block getNets] {
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
 detailed_placement
 set_case_analysis 0 [get_ports scan_en]

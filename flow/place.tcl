@@ -22,11 +22,9 @@ repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 
 # setup at the slow corner
-# Buffering moves are left out. They strung dozens of single-fanout buffers on side paths (rebuffer*), which
-# became the critical paths once global routing gave their wires.
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -skip_buffering
+repair_timing -setup -repair_tns 100
 detailed_placement
 
 # electrical rules again after timing repair

@@ -16,21 +16,6 @@ estimate_parasitics -global_routing
 source flow/stage_report.tcl
 stage_report $build/5_route_global.rpt
 
-# chains of buffers from earlier repairs
-# repair_timing strings dozens of single-fanout buffers on side paths (rebuffer*), and the global-route parasitics
-# put some of them on the critical path. They are removed here, and the repairs from here on use no buffering
-# moves. repair_design buffers what the removal leaves over its slew, capacitance or fanout limits.
-set chain_buffers {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match rebuffer* [$inst getName]]} {
-    lappend chain_buffers [$inst getName]
-  }
-}
-puts "route: [llength $chain_buffers] rebuffer cells removed"
-if {[llength $chain_buffers] > 0} {
-  remove_buffers {*}$chain_buffers
-}
-
 # repair on global-route parasitics
 # scan_en stays free for hold repair, as after the tree.
 unset_case_analysis [get_ports scan_en]
@@ -39,7 +24,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_route_congestion_repair.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
