@@ -12,7 +12,7 @@ run = $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan pdn global_place place cts route finish signoff ci-flow early bench ci-function ci-floorplan ci-early cases sky130 \
-  check-reset check-scan check-kits clock-tree current-density checks FORCE
+  check-reset check-scan check-kits clock-tree current-density check-histogram checks FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/1_floorplan.odb
@@ -178,6 +178,24 @@ current-density: $(BUILD)/final.odb
 	  tests/cases/current_density_over/VDD.current.csv > $(CHECK)/current_density_bad.log 2>&1
 	grep -q '^CURRENT DENSITY FAIL: 1 of 2 over' $(CHECK)/current_density_bad.log
 
-checks: ci-floorplan check-reset check-scan check-kits clock-tree current-density
+# bin saturation: a unit bench loads bins near 0xFFFFFFFF into the memory model, which the top-level bench may not;
+# a build without the saturating increment must fail it
+SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+HISTOGRAM_BENCH = tb/sqa_histogram_tb.sv rtl/ihp/sqa_sram_tp_512x32.sv $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+histogram_bench = verilator --binary --timing -DFUNCTIONAL --timescale 1ns/1ps --top-module sqa_histogram_tb -Wno-fatal \
+  -Mdir build/histogram/$(1) $(HISTOGRAM_BENCH) $(2) > build/histogram/$(1).log 2>&1 || { tail -20 build/histogram/$(1).log; exit 1; }; \
+  build/histogram/$(1)/Vsqa_histogram_tb > build/histogram/$(1).txt 2>&1; grep "^BENCH" build/histogram/$(1).txt
+
+check-histogram:
+	mkdir -p build/histogram
+	$(call histogram_bench,good,rtl/sqa_histogram.sv)
+	grep -q "^BENCH PASS" build/histogram/good.txt
+	sed 's/(&current) ? current : current + 32.d1/current + 32'"'"'d1/' rtl/sqa_histogram.sv > build/histogram/wrapping.sv
+	! cmp -s rtl/sqa_histogram.sv build/histogram/wrapping.sv
+	$(call histogram_bench,bad,build/histogram/wrapping.sv)
+	grep -q "^BENCH FAIL" build/histogram/bad.txt
+
+checks: ci-floorplan check-reset check-scan check-kits clock-tree current-density check-histogram
 
 FORCE:
