@@ -31,8 +31,10 @@ foreach net [$block getNets] {
 
 # repair on extracted parasitics
 # Long read-mux and memory nets load their drivers more than the global-route estimate showed.
+# The repair runs without incremental global routing, whose routes built from the database's wires stopped it with
+# GRT-0703 (no segment reaches a pin position). Every net is routed globally again afterwards, and the detailed
+# wires of unchanged nets stay.
 unset_case_analysis [get_ports scan_en]
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
@@ -60,7 +62,7 @@ foreach net [$block getNets] {
   }
 }
 puts "route: $rerouted nets routed again after repair"
-global_route -end_incremental -congestion_report_file $build/5_route_congestion_eco.rpt
+global_route -congestion_report_file $build/5_route_congestion_eco.rpt
 global_connect
 detailed_route -output_drc $build/5_route_drc.rpt -verbose 1
 if {[check_antennas]} {

@@ -9,12 +9,6 @@ set_propagated_clock [all_clocks]
 source flow/route_settings.tcl
 source flow/stage_report.tcl
 
-# global routes of this session
-# Incremental global routing in the repair needs the global routes in memory. Built from the database's wires
-# alone, they stopped the repair with GRT-0703 (no segment reaches a pin position), so the nets are routed globally
-# again here. Their detailed wires stay.
-global_route -congestion_iterations 100
-
 source flow/extracted_repair.tcl
 check_antennas -report_file $build/5_route_antennas.rpt
 write_db $build/5_route.odb
