@@ -234,4 +234,5 @@ status column says whether that test or run exists and what it last showed.
      - histogram unit testbench: bins loaded to 0xFFFFFFFC to 0xFFFFFFFF in
        the SRAM model, consecutive and alternating updates, a dump and a
        clear
-     - passes, run by hand, not yet in ``make checks``
+     - passes (``make check-histogram``, in CI and ``make checks``); a
+       build without the saturating increment fails it
