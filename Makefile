@@ -87,11 +87,17 @@ $(BUILD)/final.png: $(BUILD)/final.gds flow/picture.py
 	$(call run,klayout -zz -r flow/picture.py -rd in_gds=$< -rd out_png=$@,$(BUILD)/picture.log)
 
 # sign-off: every stage to GDS, the sky130 reference, the signoff command and the own checks; the own checks
-# run even when signoff fails, and either failing fails the target
+# run even when signoff fails, and either failing fails the target. The checks that read none of sign-off's
+# results run beside it, and the clock trees and current density after it.
+SIGNOFF_CHECKS = CHECK_DB=$(BUILD)/final.odb CHECK_NETLIST=$(BUILD)/final.v
+
 signoff: $(BUILD)/final.gds $(BUILD)/final.png build/sky130/synth.v
 	status=0; \
+	$(MAKE) -j 4 ci-floorplan check-reset check-scan check-kits check-histogram $(SIGNOFF_CHECKS) > $(BUILD)/checks.log 2>&1 & \
+	checks=$$!; \
 	signoff run signoff/sqa.toml -j 8 --record --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) checks CHECK_DB=$(BUILD)/final.odb CHECK_NETLIST=$(BUILD)/final.v || status=1; \
+	wait $$checks && tail -5 $(BUILD)/checks.log || { tail -40 $(BUILD)/checks.log; status=1; }; \
+	$(MAKE) clock-tree current-density $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 
 # continuous integration: the flow through global placement, checked in both modes
