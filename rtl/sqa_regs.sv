@@ -75,8 +75,16 @@ module sqa_regs #(
   logic [3:0]  offset;
   logic        mapped;
   logic        responding;
+  logic        answering;
   logic        read_error;
-  logic [31:0] read_value;
+  logic [31:0] local_value;
+  logic [31:0] tuning_value;
+  logic [31:0] edge_value;
+  logic [31:0] error_value;
+  logic [31:0] local_part;
+  logic [31:0] tuning_part;
+  logic [31:0] edge_part;
+  logic [31:0] error_part;
 
   localparam int TAP_BASE = 10;
   localparam int LEVEL_BASE = TAP_BASE + EQ_TAPS;
@@ -114,19 +122,22 @@ module sqa_regs #(
     .data_out (request_sync)
   );
 
-  assign new_request = request_sync != acknowledge_toggle && !executing && !responding;
+  assign new_request = request_sync != acknowledge_toggle && !executing && !responding && !answering;
 
-  // A request executes in the cycle after its capture and is answered in the
-  // next, so that the read mux has a registered one-hot select.
+  // A request executes in the cycle after its capture and is answered two
+  // cycles later, so that the read mux has a registered one-hot select and a
+  // register stage for each unit's part.
   always_ff @(posedge clk or negedge handshake_reset_n) begin
     if (!handshake_reset_n) begin
       executing <= 1'b0;
       responding <= 1'b0;
+      answering <= 1'b0;
       acknowledge_toggle <= 1'b0;
     end else begin
       executing <= new_request;
       responding <= executing;
-      if (responding) begin
+      answering <= responding;
+      if (answering) begin
         acknowledge_toggle <= !acknowledge_toggle;
       end
     end
@@ -253,7 +264,8 @@ module sqa_regs #(
 
   // read mux
   // Each bit is the reduction OR of its selected sources, which synthesis
-  // maps as a balanced tree.
+  // maps as a balanced tree. The sources of each unit are gathered into a
+  // register of their own first, so that no path crosses the die twice.
   for (genvar b = 0; b < 32; b++) begin : g_read_bit
     logic [READ_SOURCES-1:0] column;
 
@@ -261,7 +273,24 @@ module sqa_regs #(
       assign column[i] = read_source[i][b] && read_select[i];
     end
 
-    assign read_value[b] = |column;
+    assign local_value[b] = |column[TAP_BASE-1:0];
+    assign tuning_value[b] = |column[EDGE_COUNT_BASE-1:TAP_BASE];
+    assign edge_value[b] = |column[ERROR_CLASS_BASE-1:EDGE_COUNT_BASE];
+    assign error_value[b] = |column[READ_SOURCES-1:ERROR_CLASS_BASE];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      local_part <= '0;
+      tuning_part <= '0;
+      edge_part <= '0;
+      error_part <= '0;
+    end else if (responding) begin
+      local_part <= local_value;
+      tuning_part <= tuning_value;
+      edge_part <= edge_value;
+      error_part <= error_value;
+    end
   end
 
   // response
@@ -269,9 +298,9 @@ module sqa_regs #(
     if (!rst_n) begin
       response_data <= '0;
       response_error <= 1'b0;
-    end else if (responding) begin
+    end else if (answering) begin
       response_error <= read_error;
-      response_data <= read_value;
+      response_data <= local_part | tuning_part | edge_part | error_part;
     end
   end
 

@@ -67,11 +67,14 @@ module sqa_tb_hist_clear
       @(posedge sqa_tb.clk);
     $display("rst_n in traffic at step %0d, %0d ps after a clk edge, fe_valid held high", sqa_tb.u_samples.steps,
              phase_ps);
+    // the reset withdraws the dump in progress two edges later, whatever res_ready is then
+    sqa_tb.u_results.active = 0;
     sqa_tb.core_reset_assert(phase_ps);
     repeat (6)
       @(posedge sqa_tb.clk);
     sqa_tb.u_results.abort();
     sqa_tb.core_reset_release(release_ps);
+    sqa_tb.u_results.active = 1;
 
     // the domain leaves reset at the second edge after the release, and the
     // pair driven at that edge is sampled at the third
