@@ -52,7 +52,7 @@ def sky130_sram_model(name, out):
 # module name and a wrapper named sqa with the vector ports of the interface.
 def vector_ports(netlist, out):
     text = open(netlist).read()
-    header = re.search(r"^module sqa\((.*?)\);", text, flags=re.M | re.S)
+    header = re.search(r"^module sqa\s*\((.*?)\);", text, flags=re.M | re.S)
     if header is None:
         raise CheckError(f"{netlist}: no module sqa")
     if "\\" not in header.group(1):
@@ -69,7 +69,7 @@ def vector_ports(netlist, out):
         width, direction, bits = widths.get(base, (0, directions[port], []))
         widths[base] = (max(width, (bit or 0) + 1), direction, bits + ([bit] if bit is not None else []))
     copy = os.path.join(out, "netlist_bits.v")
-    open(copy, "w").write(text[:header.start()] + "module sqa_bits(" + text[header.start() + len("module sqa("):])
+    open(copy, "w").write(text[:header.start()] + "module sqa_bits(" + text[header.start(1):])
     lines = [f"module sqa ({', '.join(widths)});"]
     for base, (width, direction, bits) in widths.items():
         lines.append(f"  {direction} {f'[{width - 1}:0] ' if bits else ''}{base};")
