@@ -88,3 +88,21 @@ corner, mode ``func``. Area is the standard-cell area.
      - 0
      - not run
      - 842,852
+   * - 008-clean-checkout-route
+     - baaf35a, then development runs to f7799fb
+     - route stage (signal 11 in the second detailed route)
+     - -0.049 (before the crash)
+     - -0.55
+     - +0.030 (fast)
+     - 0
+     - not run
+     - 840,528
+   * - 009-clean-signoff
+     - f7799fb (RTL b8975b1), route repair and checks at dda3324
+     - routed, GDS, whole sign-off run, own checks
+     - -0.184
+     - -0.19 (2 endpoints)
+     - +0.069 (fast)
+     - 0
+     - 0
+     - 862,203
