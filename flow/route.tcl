@@ -23,22 +23,18 @@ repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_route_congestion_repair.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/5_route_congestion_repair.rpt
 
-# a second round
+# two rounds of setup and hold repair
 # Legalizing the first round's buffers and routing their nets again cost up to 0.78 ns on a chain of forty
-# rebuffer cells, which a second round can unbuffer and size.
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/5_route_congestion_repair.rpt
+# rebuffer cells, which the second round can unbuffer and size.
+foreach round {1 2} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0.02 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/5_route_congestion_repair.rpt
+}
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
 stage_report $build/5_route_repair.rpt
