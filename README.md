@@ -20,7 +20,7 @@ made it. Record 009 is the whole `make signoff` from a clean clone of
 f7799fb, continued at dda3324 after two fixes of its route-repair stage; its
 RTL is that of b8975b1. It ended in SIGNOFF FAIL, so the design is **not signed
 off**. The register file's staged read mux of 78d8f92, the answer to its
-setup miss, has had a development run through placement only.
+setup miss, has had a development run through the clock tree only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
