@@ -35,7 +35,7 @@ setup miss, has had a development run through the clock tree only.
 | Current density | kit's DC limits | worst 16.6% of the limit (Metal1) | 009 |
 | DRC | no marker | no marker (the memories are black boxes to the deck, and density was not checked) | 009 |
 | LVS, antennas, routing | clean | clean | 009 |
-| Size | about 33,000 placed cells | 43,741 synthesized, 52,592 placed and routed | 009 |
+| Size | about 33,000 placed cells | 43,734 synthesized, 52,637 placed and routed (sign-off's counts) | 009 |
 | Equalizer taps | 5 to 11, nearest the size | 5 | 001 |
 | Outline | 2:1, 52% starting utilization | 2,245.32 x 1,122.66 um die, 52.00% | 003 |
 | SRAM macros | seven | seven, in the planned rows and orientations | 009 |
