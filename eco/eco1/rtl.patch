@@ -1,0 +1,598 @@
+diff -ruN a/rtl/sqa_errors.sv b/rtl/sqa_errors.sv
+--- a/rtl/sqa_errors.sv	2026-12-21 00:43:54.301164367 +0000
++++ b/rtl/sqa_errors.sv	2026-12-21 00:43:54.308691927 +0000
+@@ -32,21 +32,24 @@
+ 
+   logic        fetch_request;
+   logic [8:0]  fetch_address;
+-  logic [5:0]  fetch_tag;
++  logic [6:0]  fetch_tag;
+   logic        eligible;
+   logic        lock_snapshot;
+   logic        lock_request;
+   logic        lock_busy;
++  logic        lock_provisional;
+   logic        lock_done;
+   logic        lock_found;
+   logic [5:0]  lock_errors;
++  logic [5:0]  lock_second_errors;
+   logic [9:0]  lock_word_index;
+   logic [3:0]  lock_offset;
+-  logic [31:0] lock_bits;
++  logic [63:0] lock_bits;
+   logic [15:0] lock_tail;
+   logic        lock_cancel;
+   logic        lock_failed;
+   logic [5:0]  lock_best;
++  logic [5:0]  lock_second_best;
+ 
+   logic        read_candidate;
+   logic        read_prefetch;
+@@ -56,10 +59,10 @@
+   logic [15:0] read_data;
+   logic        first_candidate;
+   logic        first_prefetch;
+-  logic [5:0]  first_tag;
++  logic [6:0]  first_tag;
+   logic        second_candidate;
+   logic        second_prefetch;
+-  logic [5:0]  second_tag;
++  logic [6:0]  second_tag;
+ 
+   logic        accept;
+   logic [31:0] corrected_word;
+@@ -69,6 +72,8 @@
+   logic        accepted_late;
+   logic        accepted_lost;
+   logic [9:0]  accept_word;
++  logic [31:0] second_word;
++  logic [9:0]  second_accept_word;
+   logic        process_word;
+   logic        word_overflow;
+   logic        word_compare;
+@@ -97,6 +102,12 @@
+   logic [15:0] popped [4];
+ 
+   logic        compare_start;
++  logic        second_pending;
++  logic        second_counting;
++  logic        lock_words_busy;
++  logic        second_compare;
++  logic [31:0] second_detected;
++  logic [31:0] compare_corrected;
+   logic [31:0] compare_detected;
+   logic        compare_active;
+   logic        compare_finishing;
+@@ -150,20 +161,25 @@
+     .lock_cancel     (lock_cancel),
+     .lock_word       (corrected_word),
+     .accept_word     (accept_word),
++    .second_word        (second_word),
++    .second_accept_word (second_accept_word),
+     .lock_busy       (lock_busy),
++    .lock_provisional   (lock_provisional),
+     .lock_done       (lock_done),
+     .lock_found      (lock_found),
+     .lock_errors     (lock_errors),
++    .lock_second_errors (lock_second_errors),
+     .lock_word_index (lock_word_index),
+     .lock_offset     (lock_offset),
+     .lock_late       (lock_late),
+     .lock_bits       (lock_bits),
+     .lock_tail       (lock_tail),
+     .lock_failed     (lock_failed),
+-    .lock_best       (lock_best)
++    .lock_best       (lock_best),
++    .lock_second_best   (lock_second_best)
+   );
+ 
+-  // a start or a stop drops a lock in progress with its held word
++  // a start or a stop drops a lock in progress with its held words
+   assign lock_cancel = err_start || err_stop;
+ 
+   // buffer port, writes first
+@@ -197,10 +213,10 @@
+       read_data <= 16'd0;
+       first_candidate <= 1'b0;
+       first_prefetch <= 1'b0;
+-      first_tag <= 6'd0;
++      first_tag <= 7'd0;
+       second_candidate <= 1'b0;
+       second_prefetch <= 1'b0;
+-      second_tag <= 6'd0;
++      second_tag <= 7'd0;
+     end else begin
+       read_data <= memory_read_data;
+       first_candidate <= read_candidate;
+@@ -228,25 +244,37 @@
+       accepted_late <= 1'b0;
+       accepted_lost <= 1'b0;
+       accept_word <= 10'd0;
++      second_word <= 32'd0;
++      second_accept_word <= 10'd0;
+     end else begin
+-      accepted <= accept && !err_start;
++      accepted <= (accept || (accepted && lock_words_busy)) && !err_start;
++      // A word that waits for the lock words keeps accepted high, so words
++      // accepted meanwhile after err_stop must not count it again.
+       if (lock_snapshot) begin
+-        corrected_word <= ecc_data;
+         accepted_counted <= armed && !err_stop && !overflow && !lock_failure;
+         accepted_first <= !locked;
+         accepted_late <= late_now;
+         accepted_lost <= lost_needed;
++      end else if (process_word) begin
++        accepted_counted <= 1'b0;
++      end
++      // the first word stays for the lock while the second is taken
++      if (lock_snapshot && lock_provisional) begin
++        second_word <= ecc_data;
++        second_accept_word <= current_word;
++      end else if (lock_snapshot) begin
++        corrected_word <= ecc_data;
+         accept_word <= current_word;
+       end
+     end
+   end
+ 
+-  assign process_word = accepted && accepted_counted && !err_start;
++  assign process_word = accepted && accepted_counted && !err_start && !lock_words_busy;
+   assign lock_request = process_word && accepted_first;
+   assign word_overflow = process_word && !accepted_first && (accepted_late || accepted_lost);
+   assign word_compare = process_word && !accepted_first && !accepted_late && !accepted_lost;
+ 
+-  // first word against the locked sync
++  // both lock words against the locked sync
+   assign lock_overflow = lock_done && lock_found && !err_start && lock_late;
+   assign lock_compare = lock_done && lock_found && !err_start && !lock_late;
+ 
+@@ -292,10 +320,10 @@
+       lost_flag <= 1'b0;
+     end else if (lock_done && lock_found) begin
+       offset <= lock_offset;
+-      head_word <= lock_word_index + 10'd2;
++      head_word <= lock_word_index + 10'd4;
+       queue[0] <= lock_tail;
+       queue_count <= lock_offset != 4'd0 ? 3'd1 : 3'd0;
+-      prefetch_word <= lock_word_index + (lock_offset != 4'd0 ? 10'd3 : 10'd2);
++      prefetch_word <= lock_word_index + (lock_offset != 4'd0 ? 10'd5 : 10'd4);
+       late_flag <= 1'b0;
+       lost_flag <= 1'b0;
+     end else begin
+@@ -323,16 +351,52 @@
+     end
+   end
+ 
++  // The second lock word follows the first into the comparison as its last
++  // group is counted. Counting both takes longer than the 16 steps to the
++  // next corrected word, so that word can be accepted meanwhile and waits,
++  // which keeps a word offered 4,096 steps late in time.
++  assign second_compare = second_pending && compare_finishing;
++  assign lock_words_busy = second_pending || (second_counting && !compare_finishing);
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      second_pending <= 1'b0;
++      second_counting <= 1'b0;
++      second_detected <= 32'd0;
++    end else if (err_start) begin
++      second_pending <= 1'b0;
++      second_counting <= 1'b0;
++    end else if (lock_compare) begin
++      second_pending <= 1'b1;
++      second_detected <= lock_bits[63:32];
++    end else if (second_compare) begin
++      second_pending <= 1'b0;
++      second_counting <= 1'b1;
++    end else if (compare_finishing) begin
++      second_counting <= 1'b0;
++    end
++  end
++
+   // comparison
+-  assign compare_start = (lock_compare || word_compare) && !err_start;
+-  assign compare_detected = lock_done ? lock_bits : queue_bits;
++  assign compare_start = (lock_compare || word_compare || second_compare) && !err_start;
++  assign compare_corrected = second_compare ? second_word : corrected_word;
++
++  always_comb begin
++    if (lock_done) begin
++      compare_detected = lock_bits[31:0];
++    end else if (second_compare) begin
++      compare_detected = second_detected;
++    end else begin
++      compare_detected = queue_bits;
++    end
++  end
+ 
+   sqa_error_count u_count (
+     .clk         (clk),
+     .rst_n       (rst_n),
+     .clear       (err_start),
+     .start       (compare_start),
+-    .corrected   (corrected_word),
++    .corrected   (compare_corrected),
+     .detected    (compare_detected),
+     .active      (compare_active),
+     .finishing   (compare_finishing),
+@@ -362,9 +426,9 @@
+         error_lock <= 32'd0;
+       end else if (lock_done && lock_found) begin
+         locked <= 1'b1;
+-        error_lock <= {26'd0, lock_errors};
++        error_lock <= {18'd0, lock_second_errors, 2'd0, lock_errors};
+       end else if (lock_failed) begin
+-        error_lock <= {26'd0, lock_best};
++        error_lock <= {18'd0, lock_second_best, 2'd0, lock_best};
+       end
+     end
+   end
+@@ -375,10 +439,10 @@
+       ready_next = 1'b1;
+     end else if (err_start) begin
+       ready_next = eligible;
+-    end else if (accept || accepted || lock_busy || compare_start || (compare_active && !compare_finishing)) begin
++    end else if (accept || accepted || lock_busy || ((compare_start || (compare_active && !compare_finishing)) && !lock_words_busy)) begin
+       ready_next = 1'b0;
+     end else if (!locked) begin
+-      ready_next = eligible;
++      ready_next = eligible || lock_provisional;
+     end else begin
+       ready_next = words_ready || late_now || lost_needed;
+     end
+diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
+--- a/rtl/sqa_sync_search.sv	2026-12-21 00:43:54.301477944 +0000
++++ b/rtl/sqa_sync_search.sv	2026-12-21 00:43:54.308999483 +0000
+@@ -9,10 +9,10 @@
+   input  logic        buffer_write,
+   output logic        fetch_request,
+   output logic [8:0]  fetch_address,
+-  output logic [5:0]  fetch_tag,
++  output logic [6:0]  fetch_tag,
+   input  logic        fetch_grant,
+   input  logic        return_valid,
+-  input  logic [5:0]  return_tag,
++  input  logic [6:0]  return_tag,
+   input  logic [15:0] return_data,
+   output logic        eligible,
+   input  logic        lock_snapshot,
+@@ -20,21 +20,27 @@
+   input  logic        lock_cancel,
+   input  logic [31:0] lock_word,
+   input  logic [9:0]  accept_word,
++  input  logic [31:0] second_word,
++  input  logic [9:0]  second_accept_word,
+   output logic        lock_busy,
++  output logic        lock_provisional,
+   output logic        lock_done,
+   output logic        lock_found,
+   output logic [5:0]  lock_errors,
++  output logic [5:0]  lock_second_errors,
+   output logic [9:0]  lock_word_index,
+   output logic [3:0]  lock_offset,
+   output logic        lock_late,
+-  output logic [31:0] lock_bits,
++  output logic [63:0] lock_bits,
+   output logic [15:0] lock_tail,
+   output logic        lock_failed,
+-  output logic [5:0]  lock_best
++  output logic [5:0]  lock_best,
++  output logic [5:0]  lock_second_best
+ );
+ 
+   localparam int SLOTS = 5;
+   localparam logic [5:0] LOCK_LIMIT = 6'd1;
++  localparam logic [5:0] SECOND_LIMIT = 6'd5;
+   localparam logic [10:0] LOCK_WAIT_LAST = 11'd2047;
+ 
+   logic        step_clk;
+@@ -55,31 +61,34 @@
+   logic [9:0]  slot_word       [SLOTS];
+   logic [3:0]  slot_offset     [SLOTS];
+   logic        slot_generation [SLOTS];
+-  logic [1:0]  slot_issued     [SLOTS];
+-  logic [1:0]  slot_returned   [SLOTS];
++  logic [2:0]  slot_issued     [SLOTS];
++  logic [2:0]  slot_returned   [SLOTS];
+   logic        slot_stale      [SLOTS];
+-  logic [31:0] slot_bits       [SLOTS];
++  logic [63:0] slot_bits       [SLOTS];
+   logic [15:0] slot_tail       [SLOTS];
+   logic        slot_chosen     [SLOTS];
+   logic        slot_tried      [SLOTS];
+   logic [5:0]  slot_errors     [SLOTS];
++  logic [5:0]  slot_second_errors [SLOTS];
+ 
+   logic [9:0]  slot_age        [SLOTS];
+   logic [9:0]  fetch_age       [SLOTS];
+-  logic [1:0]  slot_needed     [SLOTS];
++  logic [2:0]  slot_needed     [SLOTS];
+   logic        slot_complete   [SLOTS];
+   logic        slot_eligible   [SLOTS];
+   logic        slot_fetch      [SLOTS];
+   logic        slot_replaced   [SLOTS];
+   logic        slot_fresh      [SLOTS];
+   logic [8:0]  slot_key        [SLOTS];
++  logic        slot_passed     [SLOTS];
++  logic [8:0]  second_key      [SLOTS];
+ 
+   logic [2:0]  fetch_slot;
+   logic [2:0]  return_slot;
+-  logic [1:0]  return_word;
++  logic [2:0]  return_word;
+   logic        return_match;
+-  logic [47:0] return_placed;
+-  logic [31:0] return_part;
++  logic [31:0] return_shifted;
++  logic [63:0] return_part;
+   logic        lock_waiting;
+   logic        lock_counted;
+   logic        lock_selected;
+@@ -97,6 +106,11 @@
+   logic [2:0]  winner;
+   logic [8:0]  winner_key;
+   logic        winner_valid;
++  logic        second_taken;
++  logic        first_request;
++  logic [2:0]  second_winner;
++  logic [8:0]  second_winner_key;
++  logic [5:0]  second_fewest;
+ 
+   function automatic logic in_range(input logic [9:0] value, input logic [9:0] low, input logic [9:0] high);
+     return value >= low && value <= high;
+@@ -168,10 +182,10 @@
+   always_comb begin
+     for (int s = 0; s < SLOTS; s++) begin
+       slot_age[s] = words_done - slot_word[s];
+-      fetch_age[s] = slot_age[s] - {8'd0, slot_issued[s]};
+-      slot_needed[s] = slot_offset[s] != 4'd0 ? 2'd3 : 2'd2;
++      fetch_age[s] = slot_age[s] - {7'd0, slot_issued[s]};
++      slot_needed[s] = slot_offset[s] != 4'd0 ? 3'd5 : 3'd4;
+       slot_complete[s] = slot_stale[s] || slot_returned[s] == slot_needed[s];
+-      slot_eligible[s] = slot_valid[s] && (slot_stale[s] || in_range(slot_age[s], {8'd0, slot_needed[s]}, 10'd1015));
++      slot_eligible[s] = slot_valid[s] && (slot_stale[s] || in_range(slot_age[s], {7'd0, slot_needed[s]}, 10'd1015));
+       slot_fetch[s] = slot_valid[s] && !slot_stale[s] && slot_issued[s] != slot_needed[s] && in_range(fetch_age[s], 10'd1, 10'd512);
+       slot_replaced[s] = sync_found && allocate_slot == s[2:0];
+       slot_fresh[s] = slot_eligible[s] && !slot_tried[s] && !slot_replaced[s];
+@@ -190,24 +204,25 @@
+     end
+   end
+ 
+-  assign fetch_address = slot_word[fetch_slot][8:0] + {7'd0, slot_issued[fetch_slot]};
++  assign fetch_address = slot_word[fetch_slot][8:0] + {6'd0, slot_issued[fetch_slot]};
+   assign fetch_tag = {slot_generation[fetch_slot], slot_issued[fetch_slot], fetch_slot};
+ 
+   // returned word aligned to the sync
+   assign return_slot = return_tag[2:0];
+-  assign return_word = return_tag[4:3];
+-  assign return_match = return_valid && slot_valid[return_slot] && slot_generation[return_slot] == return_tag[5];
++  assign return_word = return_tag[5:3];
++  assign return_match = return_valid && slot_valid[return_slot] && slot_generation[return_slot] == return_tag[6];
++  assign return_shifted = {return_data, 16'd0} >> slot_offset[return_slot];
+ 
+   always_comb begin
+     case (return_word)
+-      2'd0: return_placed = {32'd0, return_data};
+-      2'd1: return_placed = {16'd0, return_data, 16'd0};
+-      default: return_placed = {return_data, 32'd0};
++      3'd0: return_part = {48'd0, return_shifted[31:16]};
++      3'd1: return_part = {32'd0, return_shifted};
++      3'd2: return_part = {16'd0, return_shifted, 16'd0};
++      3'd3: return_part = {return_shifted, 32'd0};
++      default: return_part = {return_shifted[15:0], 48'd0};
+     endcase
+   end
+ 
+-  assign return_part = 32'(return_placed >> slot_offset[return_slot]);
+-
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       allocate_slot <= 3'd0;
+@@ -224,10 +239,10 @@
+         slot_word[s] <= 10'd0;
+         slot_offset[s] <= 4'd0;
+         slot_generation[s] <= 1'b0;
+-        slot_issued[s] <= 2'd0;
+-        slot_returned[s] <= 2'd0;
++        slot_issued[s] <= 3'd0;
++        slot_returned[s] <= 3'd0;
+         slot_stale[s] <= 1'b0;
+-        slot_bits[s] <= 32'd0;
++        slot_bits[s] <= 64'd0;
+         slot_tail[s] <= 16'd0;
+       end
+     end else begin
+@@ -237,18 +252,18 @@
+           slot_word[s] <= sync_position[13:4];
+           slot_offset[s] <= sync_position[3:0];
+           slot_generation[s] <= !slot_generation[s];
+-          slot_issued[s] <= 2'd0;
+-          slot_returned[s] <= 2'd0;
++          slot_issued[s] <= 3'd0;
++          slot_returned[s] <= 3'd0;
+           slot_stale[s] <= 1'b0;
+-          slot_bits[s] <= 32'd0;
++          slot_bits[s] <= 64'd0;
+         end else begin
+           if (fetch_grant && fetch_slot == s[2:0]) begin
+-            slot_issued[s] <= slot_issued[s] + 2'd1;
++            slot_issued[s] <= slot_issued[s] + 3'd1;
+           end
+           if (return_match && return_slot == s[2:0]) begin
+-            slot_returned[s] <= slot_returned[s] + 2'd1;
++            slot_returned[s] <= slot_returned[s] + 3'd1;
+             slot_bits[s] <= slot_bits[s] | return_part;
+-            if (return_word == 2'd2) begin
++            if (return_word == 3'd4) begin
+               slot_tail[s] <= return_data;
+             end
+           end
+@@ -287,26 +302,34 @@
+     end
+   end
+ 
+-  // held first word against later candidates
++  // held words against later candidates
+   assign retry_start = lock_retrying && !wait_over && fresh_any;
+   assign lock_failed = lock_retrying && wait_over && !lock_cancel;
+ 
++  // a word taken during a provisional lock is the second word
++  assign first_request = lock_request && !lock_provisional;
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       lock_waiting <= 1'b0;
+       lock_counted <= 1'b0;
+       lock_selected <= 1'b0;
+       lock_retrying <= 1'b0;
++      lock_provisional <= 1'b0;
++      second_taken <= 1'b0;
+       for (int s = 0; s < SLOTS; s++) begin
+         slot_chosen[s] <= 1'b0;
+         slot_tried[s] <= 1'b0;
+         slot_errors[s] <= 6'd0;
++        slot_second_errors[s] <= 6'd0;
+       end
+     end else if (lock_cancel) begin
+       lock_selected <= 1'b0;
+       lock_waiting <= 1'b0;
+       lock_counted <= 1'b0;
+       lock_retrying <= 1'b0;
++      lock_provisional <= 1'b0;
++      second_taken <= 1'b0;
+       for (int s = 0; s < SLOTS; s++) begin
+         slot_chosen[s] <= 1'b0;
+         slot_tried[s] <= 1'b0;
+@@ -324,12 +347,20 @@
+       end else if (retry_start || lock_failed) begin
+         lock_retrying <= 1'b0;
+       end
++      if (lock_selected && lock_found && !second_taken) begin
++        lock_provisional <= 1'b1;
++      end else if (lock_request) begin
++        lock_provisional <= 1'b0;
++      end
++      if (lock_request && lock_provisional) begin
++        second_taken <= 1'b1;
++      end
+       for (int s = 0; s < SLOTS; s++) begin
+         if (slot_replaced[s]) begin
+           slot_chosen[s] <= 1'b0;
+           slot_tried[s] <= 1'b0;
+         end else begin
+-          if (lock_snapshot) begin
++          if (lock_snapshot && !lock_provisional) begin
+             slot_chosen[s] <= slot_eligible[s];
+           end else if (retry_start) begin
+             slot_chosen[s] <= slot_fresh[s];
+@@ -339,7 +370,8 @@
+           end
+         end
+         if (lock_count) begin
+-          slot_errors[s] <= ones(slot_bits[s] ^ lock_word);
++          slot_errors[s] <= ones(slot_bits[s][31:0] ^ lock_word);
++          slot_second_errors[s] <= ones(slot_bits[s][63:32] ^ second_word);
+         end
+       end
+     end
+@@ -351,7 +383,7 @@
+     if (!rst_n) begin
+       wait_steps <= 11'd0;
+       wait_over <= 1'b0;
+-    end else if (lock_request) begin
++    end else if (first_request) begin
+       wait_steps <= {10'd0, step};
+       wait_over <= 1'b0;
+     end else if (step && !wait_over) begin
+@@ -362,7 +394,7 @@
+ 
+   assign lock_count = (lock_request || lock_waiting) && lock_ready;
+   assign lock_busy = lock_waiting || lock_counted || lock_selected || lock_retrying;
+-  assign lock_done = lock_selected;
++  assign lock_done = lock_selected && (second_taken || !selected_found);
+ 
+   // fewest errors, newest among equals
+   always_comb begin
+@@ -381,6 +413,32 @@
+ 
+   assign winner_valid = winner_key != 9'h1ff;
+ 
++  // first passer of the first word whose second word is within its limit
++  always_comb begin
++    for (int s = 0; s < SLOTS; s++) begin
++      slot_passed[s] = slot_chosen[s] && slot_errors[s] <= LOCK_LIMIT;
++      second_key[s] = slot_passed[s] && slot_second_errors[s] <= SECOND_LIMIT ? slot_key[s] : 9'h1ff;
++    end
++    second_winner = 3'd0;
++    second_winner_key = second_key[0];
++    for (int s = 1; s < SLOTS; s++) begin
++      if (second_key[s] < second_winner_key) begin
++        second_winner = s[2:0];
++        second_winner_key = second_key[s];
++      end
++    end
++  end
++
++  // fewest second-word bits over the passers
++  always_comb begin
++    second_fewest = 6'h3f;
++    for (int s = 0; s < SLOTS; s++) begin
++      if (slot_passed[s] && slot_second_errors[s] < second_fewest) begin
++        second_fewest = slot_second_errors[s];
++      end
++    end
++  end
++
+   function automatic logic [2:0] recency(input logic [2:0] next_slot, input logic [2:0] slot);
+     logic [3:0] distance;
+     distance = {1'b0, next_slot} + 4'd9 - {1'b0, slot};
+@@ -392,12 +450,13 @@
+     return distance[2:0];
+   endfunction
+ 
+-  // Lateness of the first word against each candidate. A candidate that
+-  // completes while the word is held gives a negative lateness, which wraps
+-  // to 704..1023.
++  // Lateness of the two lock words against each candidate, the first word
++  // against the buffer word holding bit P+31 and the second against the one
++  // holding P+63. A candidate that completes while a word is held gives a
++  // negative lateness, which wraps to 704..1023.
+   always_comb begin
+     for (int s = 0; s < SLOTS; s++) begin
+-      slot_late[s] = slot_stale[s] || in_range(accept_word - slot_word[s] - {8'd0, slot_needed[s]} + 10'd1, 10'd513, 10'd703);
++      slot_late[s] = slot_stale[s] || in_range(accept_word - slot_word[s] - {7'd0, slot_needed[s]} + 10'd3, 10'd513, 10'd703) || in_range(second_accept_word - slot_word[s] - {7'd0, slot_needed[s]} + 10'd1, 10'd513, 10'd703);
+     end
+   end
+ 
+@@ -407,6 +466,10 @@
+       selected_slot <= 3'd0;
+       selected_found <= 1'b0;
+       selected_late <= 1'b0;
++    end else if (second_taken) begin
++      selected_slot <= second_winner;
++      selected_found <= second_winner_key != 9'h1ff && !slot_replaced[second_winner];
++      selected_late <= slot_late[second_winner];
+     end else begin
+       selected_slot <= winner;
+       selected_found <= winner_valid && winner_key[8:3] <= LOCK_LIMIT && !slot_replaced[winner];
+@@ -425,8 +488,20 @@
+     end
+   end
+ 
++  // fewest second-word bits over every passer compared
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      lock_second_best <= 6'h3f;
++    end else if (lock_cancel) begin
++      lock_second_best <= 6'h3f;
++    end else if (lock_counted && second_taken && second_fewest < lock_second_best) begin
++      lock_second_best <= second_fewest;
++    end
++  end
++
+   assign lock_found = selected_found;
+   assign lock_errors = slot_errors[selected_slot];
++  assign lock_second_errors = slot_second_errors[selected_slot];
+   assign lock_word_index = slot_word[selected_slot];
+   assign lock_offset = slot_offset[selected_slot];
+   assign lock_late = selected_late;
