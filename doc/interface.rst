@@ -8,6 +8,12 @@ scan ports. The build parameter ``EQ_TAPS`` is 5. The behaviour behind the
 ports and registers is specified in the *Signal quality analyzer
 specification*.
 
+This document describes release 1.1. Its ports and register addresses are
+those of release 1.0. The frame-sync lock of the error counter is confirmed on
+the second corrected word, which adds the second-word field of ``ERR_LOCK``
+and changes when ``STATUS.err_locked`` rises and what ``COMMAND.err_stop`` and
+a late second word leave counted (specification, section Frame sync and lock).
+
 Ports
 -----
 
@@ -345,8 +351,7 @@ are sign-extended on read. Bits not listed read 0.
      - ``ERR_LOCK``
      - RO
      - 0
-     - disagreeing bits at the frame-sync lock, as the specification
-       defines them in section Frame sync and lock
+     - disagreeing bits of the lock words, see below
 
 Edge class c is 7 * polarity + (run length - 2), with polarity 0 for rising
 (a space ends) and 1 for falling (a mark ends). The nominal value of
@@ -381,14 +386,38 @@ Edge class c is 7 * polarity + (run length - 2), with polarity 0 for rising
      - the error counter is armed
    * - 6
      - ``err_locked``
-     - the error counter has locked on a frame sync
+     - the error counter's lock on a frame sync stands, confirmed on the
+       second corrected word
    * - 7
      - ``err_overflow``
      - sticky, a corrected word came too late
    * - 8
      - ``err_lock_failed``
-     - sticky, no candidate came within one disagreeing bit of the first
-       corrected word in the lock wait, so the count stopped
+     - sticky, no candidate passed both lock words, so the count stopped
+
+``ERR_LOCK``
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Meaning
+   * - 5:0
+     - ``first_word``
+     - disagreeing bits of the locked candidate in the first corrected word,
+       or after a failed lock the fewest of any candidate compared with it,
+       63 if none was
+   * - 13:8
+     - ``second_word``
+     - disagreeing bits of the locked candidate in the second corrected word,
+       or after a failed lock the fewest of any candidate compared with it,
+       63 if none was. New in release 1.1
+
+The fields are written when the lock stands or fails and read 0 before that.
+A candidate is compared with the second word only after it has passed the
+first, as the specification defines in section Frame sync and lock.
 
 ``CTRL``
 ~~~~~~~~
@@ -459,12 +488,12 @@ the ``clk`` domain. Writing 0 does nothing.
      - dump of the amplitude histogram
    * - 5
      - ``err_start``
-     - clears the error counts, lock, overflow and lock failure, and arms the
-       counter
+     - clears the error counts, lock, ``ERR_LOCK``, overflow and lock
+       failure, drops kept lock words, and arms the counter
    * - 6
      - ``err_stop``
-     - disarms the error counter, keeping its counts, and releases the
-       corrected-bit port
+     - disarms the error counter, keeping its counts, drops kept lock words,
+       and releases the corrected-bit port
    * - 7
      - ``snapshot``
      - captures the detected bit, cycle and step counters into
@@ -527,8 +556,17 @@ been read.
      - the bin keeps 0xFFFFFFFF and the update is counted nowhere
    * - a corrected word against an alignment buffer write
      - the write takes the port, the read waits and ``ecc_ready`` may drop
-   * - ``err_stop`` while the first corrected word is kept for the lock
-     - the word is dropped, and ``ecc_ready`` is 1 from the next cycle on
+   * - ``err_stop`` during a provisional lock or while lock words are kept
+     - the words are dropped and nothing is counted, ``err_locked`` stays 0,
+       and ``ecc_ready`` is 1 from the next cycle on. Release 1.0 counted a
+       first word that had locked
+   * - ``err_start`` during a provisional lock or while lock words are kept
+     - the words are dropped, the counter is armed again with its candidates
+       kept, and the next word is a new first word
+   * - ``rst_n`` alone during a provisional lock
+     - the whole error counter is reset, candidates included
+   * - ``presetn`` alone during a provisional lock
+     - no effect, the lock goes on and counts as without the reset
    * - corrected words offered after ``fe_valid`` has stopped, whose detected
        bits are still in the pipeline
      - held with ``ecc_ready`` low while the counter is armed. ``err_stop``

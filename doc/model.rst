@@ -7,6 +7,12 @@ writes the test cases of the testbench in tests/cases/, prints the port values
 of each RTL unit step by step, and shows the adaptive loops converging from
 reset. It needs Python 3 and NumPy.
 
+Release 1.1 confirms the frame-sync lock of the error counter on the second
+corrected word. Its model is the released model/ with the patch of ECO 1
+applied (model/sqa_model.py changed, model/lock_figures.py added), which
+``make eco1-src`` places in build/eco1/src/model/. This document describes
+release 1.1's model, and every command below runs from that copy as well.
+
 .. list-table::
    :header-rows: 1
 
@@ -27,6 +33,8 @@ reset. It needs Python 3 and NumPy.
      - port values of one unit for each step of a case
    * - model/converge.py
      - taps and levels from reset
+   * - model/lock_figures.py
+     - frame-sync lock figures of both lock rules
 
 .. list-table::
    :header-rows: 1
@@ -40,6 +48,9 @@ reset. It needs Python 3 and NumPy.
        options)
    * - ``python3 model/converge.py``
      - taps, equalizer error and levels every 2,000 steps from reset
+   * - ``python3 build/eco1/src/model/lock_figures.py``
+     - the lock figures on four processes (8 to 9 minutes), ``--limit K``
+       for another second-word limit
 
 Step model
 ----------
@@ -196,7 +207,9 @@ alignment buffer holds in word (k + 8) div 16, written in step
 8 ((k + 8) div 16) + 1035. The word is offered in that step plus its lateness.
 Injected errors move an edge of the corrected stream by one bit and keep every
 run at 2T to 8T, so each differing bit falls in a run of a defined class. No
-error is injected into the first word or within 40 bits of a sync.
+error is injected into the first word or within 40 bits of a sync. Bits 40 to
+63 of a start lie in its second word, and in ecc_early two and one injected
+differences fall there in runs 11 and 13, within the second-word limit.
 
 Test case files
 ---------------
@@ -495,11 +508,13 @@ decisions of the same pairs.
    * - ecc_sync
      - 4 of 22,452
      - 1,920 bits compared in the first run, none differ. The second start
-       fails its lock with 4 disagreeing bits at the fewest
+       fails its lock with 4 disagreeing bits at the fewest in the first word
+       and none passing it (``ERR_LOCK`` 0x3F04)
    * - ecc_retry
      - 1 of 19,252
      - 512 bits compared in each of the six locked starts, none differ. The
-       sixth start fails its lock with 3 disagreeing bits at the fewest
+       sixth start fails its lock with 3 disagreeing bits at the fewest in the
+       first word and none passing it (``ERR_LOCK`` 0x3F03)
    * - edges
      - 0
      -
@@ -510,19 +525,28 @@ decisions of the same pairs.
 
 The frame-sync lock takes the intended sync in each of the 23 ``err_start``
 runs that carry corrected words, and in the ecc_lag, ecc_sync and ecc_retry
-cases. In ecc_lag no candidate is within one bit when the first word is
-taken, and the word is kept for 536 steps until the detected copy of its sync
-is written. In ecc_sync the second start compares the five candidates in the
-buffer when its first word is taken (four older syncs and the one after the
-damaged sync) and two later ones, none within one bit, and its lock fails
-2,048 steps after the first word. In ecc_retry each of the six locked starts
-keeps its first word for 532 to 538 steps. They lock on syncs 1 to 5 and 8,
+cases. A candidate is compared once its 64 bits are written, so in ecc_early
+the first word of run 0 waits 16 steps with ``ecc_ready`` low for the first
+sync, and the first word of every later run is kept 16 steps until its own
+sync is complete, while the older candidates fail it. In ecc_lag no candidate
+is within one bit when the first word is taken, and the word is kept for 552
+steps until the detected copy of its sync is complete. In ecc_sync the second
+start compares the five candidates in the buffer when its first word is taken
+(four older syncs and the one after the damaged sync) and two later ones, none
+within one bit, and its lock fails 2,048 steps after the first word. In ecc_retry each of the six locked starts
+keeps its first word for 548 to 554 steps. They lock on syncs 1 to 5 and 8,
 counted from 0 after reset, so the sync numbers take every remainder modulo
 five, the number of candidates kept. The failed lock ends 2,048 steps after
 its first word, and the start after it locks and counts.
 At lateness 4,096 the intended sync is the oldest of the five candidates. In
 the last ecc_late run the first word at lateness 4,097 sets the overflow flag
-and the count stops at 20 words.
+and the count stops at 20 words. The second words of run 11 and run 13 of
+ecc_early carry two and one injected differences, so ``ERR_LOCK`` reads 0x200
+and 0x100 there. Apart from these reads, the ``ERR_LOCK`` reads after the
+failed locks of ecc_sync and ecc_retry, the 16-step wait of the first word of
+ecc_early and the summaries in case.txt, the case files are those of release
+1.0. The histograms, counts and dumps of the workload and of every other run
+are the same bit for bit.
 
 On the edges run the mean shift of every class, rising and falling, 2T to 8T,
 is exactly 3 T/32 (0.094T) for a shift of 0.1T (3.2 T/32). Every edge of the
@@ -535,6 +559,72 @@ steps at the reset CTRL. The taps keep creeping after that at about 10 LSB per
 1,000 steps without a change in the error, because 17PP data leaves the high
 frequencies nearly without energy and the sign-error LMS drifts along that
 direction.
+
+Lock figures
+------------
+
+``python3 build/eco1/src/model/lock_figures.py`` applies both frame-sync lock
+rules, release 1.0's on the first word alone and release 1.1's with the
+second word, to the same starts, and prints the figures from which the
+specification derives the second-word limit K (section Lock limits). It runs
+60 channels of 400,000 steps through the model's detector on four processes
+in 8 to 9 minutes. It exits with an error when a target is missed, when fewer
+than 6,000 starts lock right by release 1.0's rule or fewer than 3,000 starts
+lack the right candidate, or when the bit error rate lies outside 0.9e-3 to
+1.2e-3. ``--limit K`` gives the figures of another limit, and ``--runs`` and
+``--jobs`` set the number of channels and processes. A short run
+(``--runs 4 --limit 1``) misses every target and count and fails.
+
+Each channel is the workload channel with 9.6 rms of noise, whose detected
+bits after the first 20,000 steps, dropped while levels and taps settle, are
+in error at a rate of 1.1e-3. Every frame sync of the channel is a start. Its
+corrected words are the channel bits from the sync, offered at a lateness
+drawn evenly from -1,000 to 4,096 steps. Each start is run twice, once with
+the syncs that the detector found and once with the right sync taken out of
+the store, as a sync that the detector damaged would be. Release 1.1's rule is
+the model's own error counter, stepped through the steps in which the lock
+can change. Release 1.0's rule is a short function of the script. A target is
+met when the 95% upper bound (Poisson) of the rate, from the number of events
+counted, lies within it, which is 3/N when no event occurs in N starts. The
+script also prints the statistics behind K. These are the share of 32-bit
+windows of the detected stream with k errors, and the share of same-polarity
+pairs of a frame's corrected words and another sync's detected copy that come
+within one bit on the first word and K bits on the second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - K = 5
+   * - detected bits in error
+     - 50,343 of 45,476,640 (1.11e-3)
+   * - starts, right sync detected
+     - 22,680, 22,532
+   * - release 1.0's rule on every start
+     - 22,232 right, 254 wrong, 194 failed
+   * - release 1.1's rule on the 22,232 starts that 1.0 locks right
+     - 22,231 right, 1 failed (0.004%, bound 0.021%, target 0.05%)
+   * - release 1.1's rule on the other 448 starts
+     - 241 right
+   * - starts without the right candidate, wrong locks
+     - 1,389 by release 1.0's rule (6.1%), 2 by release 1.1's (0.009%, bound
+       0.028%, target 0.1%)
+   * - right candidate's second word, disagreeing bits 0 to 6, in the starts
+       that 1.0 locks right
+     - 21,752, 282, 129, 49, 16, 3, 1
+   * - second words of wrong candidates that pass the first word, in the
+       starts without the right candidate, disagreeing bits 4, 6, 7, 8 and
+       more
+     - 2, 8, 3, 16, 1,405
+
+The lost right lock is in the channel of seed 5017, at the sync at channel bit
+255,124 and a lateness of 197 steps, where the right candidate's second word
+holds a six-bit error event. The two wrong locks are one pair of frames in the
+channel of seed 5052 (syncs at channel bits 392,296 and 400,024), each within
+one bit on the first word and four on the second of the other's detected
+copy. With ``--limit 4`` the same starts lose 4 right
+locks (0.018%, bound 0.041%) and lock the same 2 wrong syncs, and that run
+passes too.
 
 Decisions
 ---------

@@ -16,6 +16,31 @@ at 115 MHz. The same RTL is synthesized on sky130 as a reference netlist. Ports
 and registers are specified in the *Signal quality analyzer interface*, and the
 pairing of memories and cells between the two kits in the *Kit remap table*.
 
+This specification describes release 1.1, which differs from release 1.0 only
+in the frame-sync lock of the error counter. Release 1.0 locked on the first
+corrected word alone, and release 1.1 confirms that lock on the second word
+(section Frame sync and lock). The differences seen at the ports and registers
+are:
+
+* A candidate is compared once its 64 bits are written, 16 steps later than
+  the 32 bits of release 1.0, so a first word can wait up to 16 steps longer
+  with ``ecc_ready`` low.
+* A match of the first word is provisional. ``STATUS.err_locked`` rises and
+  both words are counted only when the second word agrees within five bits,
+  so the counts read 0 between the two words.
+* When the second word fails, the other candidates that passed the first word
+  are tried, and after them each later candidate on both words.
+* ``ERR_LOCK`` bits 13:8 give the disagreeing bits of the second word.
+* ``COMMAND.err_stop`` during a provisional lock counts nothing, where release
+  1.0 counted the first word. A second word more than 4,096 steps late leaves
+  both words uncounted, where release 1.0 counted the first.
+* In the reference model a start whose right candidate is missing locks a
+  wrong sync in 0.009% of cases, where the first word alone did in 6.1%, and
+  0.004% of the starts that the first word alone locks right lose their lock
+  (section Lock limits).
+
+Register addresses and every other function are as in release 1.0.
+
 The detection method follows two published papers. The pruned trellis, in
 which the branches that the minimum run length forbids are deleted, and the
 17PP channel with an asymmetric impulse response follow *Improved PRML
@@ -490,51 +515,169 @@ the index of its first bit. Bit P-1 and bit P+18 must differ from their
 neighbours in the sync, so P >= 1, and the sync becomes a candidate in the step
 that forwards bit P+18. From reset on, whether or not the counter is armed,
 the counter keeps the five most recent syncs of the forward detected stream as
-candidates, each with the 32 bits that start at it, read from the buffer as
-soon as they are written. ``COMMAND.err_start`` keeps the candidates.
+candidates, each with the 64 bits P to P+63 that start at it, read from the
+buffer as soon as they are written. A candidate is complete in the step in
+which the buffer word holding bit P+63 is written, and only complete
+candidates are compared. ``COMMAND.err_start`` keeps the candidates.
 
-A write of ``COMMAND.err_start`` clears the error counts, the lock, the
-overflow flag and the lock-failure flag and arms the counter. The corrected
-stream that follows must start at a frame sync, with bit 0 of its first word
-the first bit of a sync. The first corrected word is compared with every
-candidate whose buffer word holding bit P+31 has been written by the step in
-which the word is taken. The candidate with the fewest disagreeing bits is
-locked if at most one bit disagrees, and the newest wins among equals.
+A write of ``COMMAND.err_start`` clears the error counts, the lock,
+``ERR_LOCK``, the overflow flag and the lock-failure flag and arms the
+counter. The corrected stream that follows must start at a frame sync, with
+bit 0 of its first word the first bit of a sync. The lock is decided on the
+first two corrected words.
 
-When no candidate is within that limit, the counter keeps the word and holds
-``ecc_ready`` low. Each candidate whose buffer word holding bit P+31 is
-written later is compared with the kept word, and the first one that disagrees
-in at most one bit is locked. The wait takes in the candidates written within
-2,048 steps after the step in which the word was taken. That bound is the
-detector latency (1,032 steps, and up to 12 more until the buffer word is
-written and read) plus a frame (966 steps), rounded up, so the right
-candidate arrives within it even when the corrected stream runs ahead of the
-detected one. If none qualifies, the lock fails. The sticky flag
-``STATUS.err_lock_failed`` is set, the count stops, and ``ecc_ready`` is 1 and
-every corrected word is accepted and dropped until software writes
-``COMMAND.err_start`` again at a frame sync of the corrected stream.
-``COMMAND.err_stop`` during the wait drops the kept word.
+``ecc_ready`` is 1 for the first word when at least one candidate is
+complete. The first word is compared with the first 32 bits (P to P+31) of
+every complete candidate, and a candidate that disagrees in at most one bit
+passes the first word. The passers are ranked by their disagreeing bits,
+fewest first and the newest first among equals. The first of them is the
+provisional lock. During a provisional lock ``STATUS.err_locked`` stays 0 and
+nothing is counted.
 
-``ERR_LOCK`` records the disagreeing bits of the locked candidate, or after a
-failed lock the fewest of any candidate compared (63 if none was). Counting
-starts at the locked sync with the first word, and each later corrected word
-is compared with the next 32 detected bits.
+Once the comparison of the first word has ended, ``ecc_ready`` rises for the
+second word. The second word is compared with bits P+32 to P+63 of each
+passer in the order of their rank. The lock stands on the first passer whose
+second word disagrees in at most K = 5 bits. ``STATUS.err_locked`` then
+rises, ``ERR_LOCK`` is written, and both words are counted against that
+candidate as two consecutive words (64 bits, with their classes and totals).
+Counting goes on with the third word against bits P+64 to P+95, and each
+later word is compared with the next 32 detected bits. The passers that rank
+below the provisional lock are tried because the right sync can be an older
+candidate that a newer wrong one outranks on the first word. A passer whose
+place in the store has been taken by a newer sync before the second word is
+compared is no longer tried.
 
-The limit follows from the content of the first word. Its first 18 bits are
-the sync, and the next two repeat the level of the first 9T run because every
-run is at least 2T long. A wrong candidate of the same polarity therefore
-agrees in 20 bits and can differ only in the 12 data bits that follow, while
-one of opposite polarity differs in at least 18 bits. On the 17PP channel of
-the reference model, a wrong candidate of the same polarity disagrees in at
-most one bit in 1.9% of cases (in no bit in 0.4%). When the right candidate is
-missing or not yet written at the first comparison, the buffer holds about
-two wrong candidates of the same polarity, so about 4% of such starts lock to
-a wrong sync. A wrong lock shows as an error rate near one half, and software
-then starts again. When the right candidate is present and its copy has no
-detection error, a wrong one wins only with no disagreeing bit and a newer
-sync, 0.4% for each such candidate. The right candidate fails the limit only
-with two or more detection errors in its 32 bits, 0.05% of starts at a bit
-error rate of 1e-3.
+When no candidate passes the first word, the counter keeps the word and holds
+``ecc_ready`` low. Each candidate that is completed later is compared with
+the kept word, and the first that passes becomes the provisional lock.
+``ecc_ready`` then rises, and the second word is taken and compared with that
+candidate.
+
+When the second word passes on no passer, the counter keeps both words and
+holds ``ecc_ready`` low. Each candidate that is completed later, including
+one completed while the counter waited for the second word, is compared with
+both words, and the first one that passes both (at most one disagreeing bit
+in the first word and at most five in the second) is locked. Both words are
+then counted as above.
+
+Later candidates are taken in for 2,048 steps from the step in which the first
+word was taken, and a candidate completed in the last step of that window is
+still compared. The window is the detector latency (1,032 steps, and up to 12
+more until the buffer word is written and read) plus a frame (966 steps),
+rounded up, so the right candidate arrives within it even when the corrected
+stream runs ahead of the detected one. If the window ends with the first word
+or both words kept, the lock fails. The sticky flag ``STATUS.err_lock_failed``
+is set, the count stops, and ``ecc_ready`` is 1 and every corrected word is
+accepted and dropped until software writes ``COMMAND.err_start`` again at a
+frame sync of the corrected stream. A provisional lock is not ended by the
+window. It waits for the second word for as long as the counter is armed, and
+if that word then passes on no passer, the lock fails at once.
+
+``ERR_LOCK`` bits 5:0 hold the disagreeing bits of the locked candidate in the
+first word and bits 13:8 those in the second word. After a failed lock, bits
+5:0 hold the fewest disagreeing bits in the first word over every candidate
+compared with it, and bits 13:8 the fewest in the second word over every
+passer compared with it, 63 if none was.
+
+Commands and resets during a provisional lock or while lock words are kept
+have the outcomes that the *Signal quality analyzer interface* gives in
+section Requests that meet. The lock's own events have these outcomes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event during a provisional lock or while lock words are kept
+     - Outcome
+   * - a lock word exactly 4,096 steps late
+     - In time. The lock stands and both words are counted.
+   * - a lock word more than 4,096 steps late
+     - The lock still stands, ``err_locked`` rises and ``ERR_LOCK`` is
+       written. The overflow flag is set, neither word is counted and the
+       count stops.
+   * - the end of the 2,048-step window
+     - A provisional lock goes on waiting for its second word. Kept words
+       without a provisional lock end in a failed lock.
+
+Lock limits
+~~~~~~~~~~~
+
+The first-word limit follows from the content of the first word. Its first 18
+bits are the sync, and the next two repeat the level of the first 9T run
+because every run is at least 2T long. A wrong candidate of the same polarity
+therefore agrees in 20 bits and can differ only in the 12 data bits that
+follow, while one of opposite polarity differs in at least 18 bits. On the
+17PP channel of the reference model, a wrong candidate of the same polarity
+disagrees in at most one bit in 1.9% of cases (in no bit in 0.3%). When the
+right candidate is missing, a start compares about 3.4 wrong candidates of the
+same polarity with the first word, in the store and in the window, so the
+first word alone locks a wrong sync in about 6% of such starts. A wrong lock
+shows as an error rate near one half, and software then starts again.
+
+The second word of a wrong candidate is data from another frame and disagrees
+in about half its bits. The second word of the right candidate disagrees only
+where the detector has erred. K is taken from the reference model with its
+own detector at a bit error rate of 1e-3, where the detection errors come in
+events of one bit (59%), two (27%), three (9%) and four or more (4%). Both
+lock rules are applied to the same model starts, one at each frame sync. The
+targets are a wrong lock in at most 0.1% of the starts whose right candidate
+is missing, and a right lock lost by the second word in at most 0.05% of the
+starts that the first word alone locks right. A target is met when the 95%
+upper bound of the rate, from the number of events counted, lies within it.
+With no event in N starts that bound is 3/N.
+
+.. list-table::
+   :header-rows: 1
+
+   * - K
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - right candidate's second word more than K bits off, in the 22,232
+       starts that the first word alone locks right
+     - 20
+     - 4
+     - 1
+     - 0
+     - 0
+   * - 32-bit windows of the detected stream with more than K errors
+     - 8.4e-4
+     - 2.5e-4
+     - 7.9e-5
+     - 2.9e-5
+     - 8.3e-6
+   * - same-polarity pairs within one bit on the first word and K bits on the
+       second
+     - 1.1e-6
+     - 8.1e-6
+     - 2.7e-5
+     - 8.2e-5
+     - 1.9e-4
+   * - wrong locks expected in a start whose right candidate is missing
+       (3.4 such pairs a start)
+     - 3.8e-6
+     - 2.8e-5
+     - 9.2e-5
+     - 2.8e-4
+     - 6.4e-4
+
+The loss of right locks falls about threefold with each bit of K. K = 4 loses
+about half the target (0.018% of the starts, 0.025% of the windows), and its
+bound of 0.041% on these starts leaves little room for a higher error rate or
+longer error events. K = 5 loses about a sixth of the target and is the
+smallest limit with margin. It locks a wrong sync in about 0.009% of the
+starts whose right candidate is missing, a tenth of that target.
+The model's lock figures (*Reference model*, section Lock figures) show both
+targets for K = 5 on 22,680 starts at a bit error rate of 1.1e-3. The right
+lock is lost in 1 of the 22,232 starts that the first word alone locks right
+(0.004%, bound 0.021%), where the right candidate's second word holds a
+six-bit error event. A wrong sync is locked in 2 of 22,680 starts without the
+right candidate (0.009%, bound 0.028%), against 1,389 (6.1%) by the first word
+alone. Both are one pair of frames, each within one bit on the first word and
+four bits on the second of the other frame's detected copy. The second word
+also locks right in 241 starts that the first word alone locks to a wrong sync
+or fails.
 
 Lateness and flow control
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -543,23 +686,26 @@ The lateness of a corrected word is the number of steps from the write of the
 buffer word that holds its last bit to the step in which the word is accepted.
 The corrected stream may run 0 to 4,096 steps late. It may also run ahead of
 the detected stream. A word offered before its detected words are written
-waits, and a first word kept for a later candidate has a negative lateness
-against the locked sync, which counts as in time. ``ecc_ready`` is held low
+waits, and a lock word kept for a later candidate has a negative lateness
+against that candidate, which counts as in time. ``ecc_ready`` is held low
 until the detected words that the next corrected word needs have been written
-and read, while the lock compares, and while the comparison of the previous
-word is still in progress. The counter reads ahead, so a word accepted up to
-4,096 steps late is compared correctly. When the detected words of the next
-word are ready, the counter takes that word in the cycle in which it is
-offered, so a word offered 4,096 steps late is also taken 4,096 steps late. A
-word taken in a cycle that is not a step counts as taken in the most recent
-step. A corrected word accepted more than 4,096 steps late, or one whose
-detected words were overwritten before they could be read, sets the sticky
-overflow flag and stops the count. That word is not compared. The first
-word's lateness is measured against the locked sync, so a first word that is
-too late still locks, sets the flag and is not counted. Whenever no count is
-active, that is before the first ``COMMAND.err_start``, after
-``COMMAND.err_stop``, after an overflow and after a failed lock, ``ecc_ready``
-is 1 from the next cycle on and every corrected word is accepted and dropped.
+and read, while the lock compares or keeps words, and while the comparison of
+the previous word is still in progress. The counter reads ahead, so a word
+accepted up to 4,096 steps late is compared correctly. When the detected words
+of the next word are ready, the counter takes that word in the cycle in which
+it is offered, so a word offered 4,096 steps late is also taken 4,096 steps
+late. A word taken in a cycle that is not a step counts as taken in the most
+recent step. A corrected word accepted more than 4,096 steps late, or one
+whose detected words were overwritten before they could be read, sets the
+sticky overflow flag and stops the count. That word is not compared. The
+lateness of the two lock words is measured against the candidate that locks,
+that of the first word against the write of the buffer word holding bit P+31
+and that of the second against the one holding bit P+63. When either is more
+than 4,096 steps late, the lock still stands, the flag is set and neither word
+is counted. Whenever no count is active, that is before the first
+``COMMAND.err_start``, after ``COMMAND.err_stop``, after an overflow and after
+a failed lock, ``ecc_ready`` is 1 from the next cycle on and every corrected
+word is accepted and dropped.
 
 A measurement ends with ``COMMAND.err_stop``. When ``fe_valid`` stops, the
 detected bits of about the last 1,040 steps stay in the detector pipeline and
