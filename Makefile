@@ -316,3 +316,48 @@ $(ECO_SRC)/build/sky130/synth.v: $(ECO_SRC)/applied flow/synth_sky130.tcl
 
 eco1-bench: $(ECO_SRC)/applied
 	signoff run signoff/sqa_eco1.toml --only lock,design,bench -j 4 --out build/signoff/eco1_bench
+
+# own checks of the ECO's layout, run inside the patched copy so that the RTL, bench and cases are the patched ones
+ECO_CHECK = $(CURDIR)/build/check/eco1
+.PHONY: eco1-check-reset eco1-check-kits eco1-check-scan eco1-clock-tree eco1-current-density eco1-lock-figures
+
+eco1-check-reset: $(ECO)/final.v
+	cd $(ECO_SRC) && python3 $(CURDIR)/scripts/reset_sim.py --out $(ECO_CHECK)/reset_rtl
+	cd $(ECO_SRC) && python3 $(CURDIR)/scripts/reset_sim.py --netlist $(CURDIR)/$(ECO)/final.v --out $(ECO_CHECK)/reset_netlist
+	for patch in tests/cases/reset_sim_*.patch; do \
+	  (cd $(ECO_SRC) && python3 $(CURDIR)/scripts/reset_sim.py --patch $(CURDIR)/$$patch --out $(ECO_CHECK)/reset_bad) \
+	    | grep -q "RESET SIM FAIL RTL with" || exit 1; \
+	done
+
+eco1-check-kits: $(ECO_SRC)/build/sky130/synth.v $(ECO)/final.v
+	cd $(ECO_SRC) && { python3 $(CURDIR)/scripts/kit_sim.py --kit sky130 --netlist build/sky130/synth.v --out $(ECO_CHECK)/kit_sky130 & \
+	  sky130=$$!; python3 $(CURDIR)/scripts/kit_sim.py --kit ihp --netlist $(CURDIR)/$(ECO)/final.v --out $(ECO_CHECK)/kit_ihp & \
+	  ihp=$$!; wait $$sky130 && wait $$ihp; }
+	python3 scripts/kit_compare.py $(ECO_CHECK)/kit_sky130 $(ECO_CHECK)/kit_ihp
+	python3 scripts/kit_compare.py $(ECO_CHECK)/kit_sky130 $(ECO_CHECK)/kit_ihp --edits tests/cases/kit_compare_altered.json \
+	  | grep -q "KIT COMPARE FAIL 1 of 1106 results differ"
+
+eco1-check-scan: $(ECO)/final.odb
+	python3 scripts/scan_shift.py --odb $< --chains $(ECO)/scan_chains.txt --out $(ECO_CHECK)/scan
+	for edits in tests/cases/scan_chain_wrong_length.json tests/cases/scan_chain_swapped.json; do \
+	  python3 scripts/scan_shift.py --odb $< --chains $(ECO)/scan_chains.txt --edits $$edits \
+	    --out $(ECO_CHECK)/scan_bad | grep -q "SCAN SHIFT FAIL 1 of 8 chains wrong" || exit 1; \
+	done
+
+# the bad input of the clock-tree check and of the current-density check are those of 1.0's targets
+eco1-clock-tree: $(ECO)/final.odb
+	status=0; for corner in slow fast typ; do \
+	  CLOCK_TREE_DB=$< CLOCK_TREE_CORNER=$$corner CLOCK_TREE_SPEF=$$(ls $(ECO_SIGNOFF_OUT)/parasitics/$$corner*.spef) \
+	  $(OPENROAD) scripts/clock_tree.tcl || status=1; done; exit $$status
+
+eco1-current-density: $(ECO)/final.odb
+	openroad -python -exit scripts/current_density.py --odb $< $(ECO_SIGNOFF_OUT)/ir/VDD.current.csv \
+	  $(ECO_SIGNOFF_OUT)/ir/VSS.current.csv
+
+# the lock figures of the specification's section Lock limits, from the patched model; a second-word limit of 1
+# on four channels must miss them
+eco1-lock-figures: $(ECO_SRC)/applied
+	mkdir -p $(ECO_CHECK)
+	cd $(ECO_SRC) && python3 model/lock_figures.py --jobs 4 | tee $(ECO_CHECK)/lock_figures.txt
+	cd $(ECO_SRC) && ! python3 model/lock_figures.py --runs 4 --limit 1 --jobs 4 > $(ECO_CHECK)/lock_figures_bad.txt
+	grep -q "lock figures: FAIL" $(ECO_CHECK)/lock_figures_bad.txt
