@@ -361,3 +361,18 @@ eco1-lock-figures: $(ECO_SRC)/applied
 	cd $(ECO_SRC) && python3 model/lock_figures.py --jobs 4 | tee $(ECO_CHECK)/lock_figures.txt
 	cd $(ECO_SRC) && ! python3 model/lock_figures.py --runs 4 --limit 1 --jobs 4 > $(ECO_CHECK)/lock_figures_bad.txt
 	grep -q "lock figures: FAIL" $(ECO_CHECK)/lock_figures_bad.txt
+
+# Digests of every checkpoint, for comparing a whole run with another machine's stage by stage. Every stage repeats
+# byte for byte on one machine, while runs on two machines of the same kind departed after the route stage.
+STAGE_FILES = synth.v 1_floorplan.odb 2_pdn.odb 3_place_global.odb 3_place.odb 4_cts.odb 5_1_route.odb 5_route.odb \
+  6_eco_1.odb 6_eco.odb final.odb final.v final.gds
+.PHONY: digests
+digests:
+	cd $(BUILD) && sha256sum $(STAGE_FILES) > digests.txt
+	cd $(ECO) && sha256sum $(ECO_STAGE_FILES) > digests.txt
+
+# floorplan and scan targets of the ECO's layout; utilization stays defined on 1.0's globally placed database
+eco1-floorplan: $(ECO)/final.odb $(BUILD)/3_place_global.odb
+	openroad -python -exit scripts/check_floorplan.py $< $(ECO)/scan_chains.txt --utilization-db $(BUILD)/3_place_global.odb
+	openroad -python -exit scripts/check_floorplan.py $< $(ECO)/scan_chains.txt --utilization-db $(BUILD)/3_place_global.odb \
+	  --edits tests/cases/floorplan_bad_edits.json --expect-fail outline,macros,keepout,pins,layers,scan

@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. DR-12 was found during the RTL work, DR-13
 at the first synthesis, DR-14 by the ``test_mode`` run and DR-15 to DR-20 in a
-second review of the plan. Every fix is part of the *Signal quality analyzer
+second review of the plan. DR-21 to DR-26 come from the review of ECO 1, the
+lock confirmed on the second corrected word, which read the requirements and
+the plan with its ECO 1 section. Every fix is part of the *Signal quality analyzer
 specification*. ``test=NAME`` is a run of the top-level testbench, and the
 status gives the last result of the test or run.
 
@@ -234,3 +236,76 @@ status gives the last result of the test or run.
        clear
      - passes (``make check-histogram``, in CI and ``make checks``), and a
        build without the saturating increment fails it
+   * - DR-21
+     - Corrected stream 2,000 steps late at a bit error rate of 1e-3, with the
+       right sync R and a newer wrong sync W of the same polarity that matches
+       the first word. W wins as the newest and fails the second word. If R,
+       already compared, were never tried again, every later candidate would
+       be newer and wrong, and about 0.4% of starts would fail, eight times
+       the target.
+     - serious
+     - Every candidate that passed the first word is tried on the second
+       word, fewest disagreeing bits first and then newest, before later
+       candidates are awaited.
+     - ``test=ecc_late``, case ``ecc_second`` (a newer candidate equal to the
+       right one on the first word, and the order of the second-word search
+       in two more runs), and the lock figures of the reference model
+     - open until the ECO's whole run
+   * - DR-22
+     - The 0.05% bound on the right lock lost assumes independent errors. With
+       one detector error event in ten flipping two adjacent bits, the first
+       word alone loses about 0.3% of right locks, so no limit K meets an
+       absolute 0.05%.
+     - serious
+     - Both rules are applied to the same model starts with the detector's
+       own bursts. ECO 1 may lose the right lock in at most 0.05% of the
+       starts that 1.0's rule locks right, and may lock wrong in at most 0.1%
+       of the starts whose right candidate is missing, each judged by the 95%
+       bound of its count of events.
+     - ``make eco1-lock-figures`` (the specification, section Lock limits)
+     - open until the ECO's whole run
+   * - DR-23
+     - The new flops of the kept words, about 32 or more, go into one chain
+       and break the balance of the ``clk`` chains (949 against 917 flops),
+       and the floorplan check reads 1.0's placed database, so it would not
+       see the ECO.
+     - serious
+     - New flops go into the chains' serpentine order at their places and the
+       six ``clk`` cut points move to keep the chains within one flop. The
+       scan, pin, macro and layer checks run on the ECO's database and chain
+       list, and utilization stays on 1.0's placed database.
+     - ``make eco1-check-scan`` and the floorplan check on the ECO's database
+     - open until the ECO's whole run
+   * - DR-24
+     - Leaves are clustered at 8 sinks, the kit's fanout limit, so a ninth
+       sink fails the electrical check, and a new leaf buffer fails the
+       frozen clock tree unless it is listed.
+     - serious
+     - A new flop joins a nearby leaf with room. Where none has room, a leaf
+       buffer is added on the nearest branch with room, listed in the frozen
+       table with its reason and held to the skew target.
+     - sign-off's ``electrical`` and ``frozen`` checks of ``sqa_eco1``, and
+       ``make eco1-clock-tree``
+     - open until the ECO's whole run
+   * - DR-25
+     - A right provisional lock, then ``fe_valid`` stops and software writes
+       ``COMMAND.err_stop``: 1.0 reports 32 compared bits and ECO 1 none. A
+       second word 4,097 steps late: 1.0 counts the first word and sets the
+       overflow flag, ECO 1 counts nothing.
+     - minor
+     - Equal counts are claimed only for starts whose second word was
+       compared, and the interface gives both outcomes.
+     - ``test=ecc_early``, case ``ecc_provisional`` (``COMMAND.err_stop`` and
+       a late second word during a provisional lock, with the other events)
+     - open until the ECO's whole run
+   * - DR-26
+     - Two kept words need 64 bits a candidate, so the fetch count widens and
+       the alignment buffer's address, which is combinational from it,
+       changes. A macro pin is not a register, so a patch that replaced only
+       cones ending at registers would keep 1.0's gates there and equivalence
+       would fail on the macro inputs.
+     - minor
+     - Changed endpoints are found by name among registers, macro input pins
+       and output ports.
+     - sign-off's ``equiv`` check of ``sqa_eco1``
+     - open until the ECO's whole run

@@ -431,6 +431,7 @@ def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan targets on a placed database")
     parser.add_argument("database", help="placed .odb")
     parser.add_argument("chains", help="chain list written by flow/scan_stitch.tcl")
+    parser.add_argument("--utilization-db", help="globally placed .odb that defines utilization, when the database is a later one")
     parser.add_argument("--edits", help="JSON list of edits that make a bad input")
     parser.add_argument("--expect-fail", default="", help="checks that must fail, comma separated")
     arguments = parser.parse_args()
@@ -443,7 +444,10 @@ def main():
             with open(arguments.edits) as edits:
                 apply_edits(design, chains, json.load(edits))
         results["outline"] = check_outline(design)
-        results["utilization"] = check_utilization(design)
+        if arguments.utilization_db:
+            results["utilization"] = check_utilization(read_design(arguments.utilization_db))
+        else:
+            results["utilization"] = check_utilization(design)
         results["macros"] = check_macros(design)
         results["keepout"] = check_keepout(design)
         results["pins"] = check_pins(design)
