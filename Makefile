@@ -102,21 +102,23 @@ $(BUILD)/final.png: $(BUILD)/final.gds flow/picture.py
 # hand-off views of the finished block: GDS, abstract, netlists, and for each corner its parasitics, timing model
 # and constraints of both modes, one openroad session for each corner and mode
 .PHONY: views views-trial
-VIEWS = $(BUILD)/views
+# the views of 1.0, or with VIEWS_BUILD=build/eco1 those of the ECO
+VIEWS_BUILD ?= $(BUILD)
+VIEWS = $(VIEWS_BUILD)/views
 VIEW_CORNERS = slow typ fast
 
 views: $(VIEWS)/latency.rpt
 
-$(VIEWS)/latency.rpt: $(BUILD)/final.gds flow/views.tcl flow/views_abstract.tcl flow/views_antenna.py flow/extract.tcl \
+$(VIEWS)/latency.rpt: $(VIEWS_BUILD)/final.gds flow/views.tcl flow/views_abstract.tcl flow/views_antenna.py flow/extract.tcl \
   flow/libraries.tcl constraints/func.sdc constraints/shift.sdc
 	@rm -rf $(VIEWS); mkdir -p $(VIEWS)
-	cp $(BUILD)/final.gds $(VIEWS)/sqa.gds
-	$(call run,VIEWS_DIR=$(VIEWS) VIEWS_DB=$(BUILD)/final.odb $(OPENROAD) flow/views_abstract.tcl,$(VIEWS)/abstract.log)
-	$(call run,VIEWS_DIR=$(VIEWS) VIEWS_DB=$(BUILD)/final.odb $(OPENROAD) -python flow/views_antenna.py,$(VIEWS)/antenna.log)
-	$(call run,BUILD_DIR=$(VIEWS) EXTRACT_DB=$(BUILD)/final.odb $(OPENROAD) flow/extract.tcl,$(VIEWS)/extract.log)
+	cp $(VIEWS_BUILD)/final.gds $(VIEWS)/sqa.gds
+	$(call run,VIEWS_DIR=$(VIEWS) VIEWS_DB=$(VIEWS_BUILD)/final.odb $(OPENROAD) flow/views_abstract.tcl,$(VIEWS)/abstract.log)
+	$(call run,VIEWS_DIR=$(VIEWS) VIEWS_DB=$(VIEWS_BUILD)/final.odb $(OPENROAD) -python flow/views_antenna.py,$(VIEWS)/antenna.log)
+	$(call run,BUILD_DIR=$(VIEWS) EXTRACT_DB=$(VIEWS_BUILD)/final.odb $(OPENROAD) flow/extract.tcl,$(VIEWS)/extract.log)
 	for corner in $(VIEW_CORNERS); do mv $(VIEWS)/$$corner.spef $(VIEWS)/sqa_$$corner.spef || exit 1; done
 	for corner in $(VIEW_CORNERS); do for mode in func shift; do \
-	  $(call run,VIEWS_DIR=$(VIEWS) VIEWS_DB=$(BUILD)/final.odb VIEWS_CORNER=$$corner VIEWS_MODE=$$mode \
+	  $(call run,VIEWS_DIR=$(VIEWS) VIEWS_DB=$(VIEWS_BUILD)/final.odb VIEWS_CORNER=$$corner VIEWS_MODE=$$mode \
 	    $(OPENROAD) flow/views.tcl,$(VIEWS)/$${mode}_$$corner.log); \
 	done; done
 	{ echo "mean clock arrival at the registers from the clock port (ns), which sqa_MODE_CORNER.sdc adds to every input"; \
@@ -129,32 +131,48 @@ $(VIEWS)/latency.rpt: $(BUILD)/final.gds flow/views.tcl flow/views_abstract.tcl 
 
 # the views read as a chip would read them, against the block's own port timing; a run record, not part of CI
 views-trial: views
-	python3 scripts/views_trial.py --views $(VIEWS) --db $(BUILD)/final.odb --out $(VIEWS)/trial
+	python3 scripts/views_trial.py --views $(VIEWS) --db $(VIEWS_BUILD)/final.odb --out $(VIEWS)/trial
 
-# sign-off: every stage to GDS, the sky130 reference, the signoff command and the own checks
-# The checks that read none of sign-off's results run beside it, and the clock trees and current density after
-# it. Every check runs whatever the others give. The target fails when sign-off fails (an OPEN verdict, with every
-# miss listed, is not a failure) or when an own check fails whose name is not listed in signoff/pending.
+# sign-off: 1.0 and ECO 1 from their sources to GDS, the sky130 references, the signoff command at both levels, the
+# ECO's hand-off views and the own checks of both layouts
+# The checks that read none of sign-off's results run beside it, and the clock trees, current density and the
+# views trial after it. Every check runs whatever the others give. 1.0's sign-off compares its figures with the
+# record, and the ECO's renews its own. The target fails when a sign-off run fails (an OPEN verdict, with every miss
+# listed, is not a failure) or when an own check fails whose name is not listed in signoff/pending.
 SIGNOFF_CHECKS = CHECK_DB=$(BUILD)/final.odb CHECK_NETLIST=$(BUILD)/final.v
-BESIDE_SIGNOFF = ci-floorplan check-reset check-scan check-kits check-histogram
-AFTER_SIGNOFF = clock-tree current-density
+BESIDE_SIGNOFF = ci-floorplan check-reset check-scan check-kits check-histogram eco1-floorplan eco1-check-reset \
+  eco1-check-scan eco1-check-kits eco1-equiv eco1-lock-figures
+AFTER_SIGNOFF = clock-tree current-density eco1-clock-tree eco1-current-density eco1-views-trial
+SIGNOFF_LEVELS = signoff eco1-signoff
+.PHONY: eco1-views eco1-views-trial
 
-signoff: $(BUILD)/final.gds $(BUILD)/final.png build/sky130/synth.v views
+eco1-views: $(ECO)/final.gds
+	$(MAKE) views VIEWS_BUILD=$(ECO)
+
+eco1-views-trial: eco1-views
+	$(MAKE) views-trial VIEWS_BUILD=$(ECO)
+
+signoff: $(BUILD)/final.gds $(BUILD)/final.png build/sky130/synth.v eco1 eco1-sky130 eco1-views digests
 	@rm -rf $(CHECK)/outcome; mkdir -p $(CHECK)/outcome
 	for check in $(BESIDE_SIGNOFF); do \
 	  { $(MAKE) $$check $(SIGNOFF_CHECKS) > $(CHECK)/outcome/$$check.log 2>&1; echo $$? > $(CHECK)/outcome/$$check; } & \
 	done; \
-	signoff run signoff/sqa.toml -j 8 --record --out $(SIGNOFF_OUT); echo $$? > $(CHECK)/outcome/signoff; \
+	{ signoff run signoff/sqa.toml -j 6 --out $(SIGNOFF_OUT) > $(CHECK)/outcome/signoff.log 2>&1; \
+	  echo $$? > $(CHECK)/outcome/signoff; } & \
+	signoff run signoff/sqa_eco1.toml -j 6 --record --out $(ECO_SIGNOFF_OUT) > $(CHECK)/outcome/eco1-signoff.log 2>&1; \
+	echo $$? > $(CHECK)/outcome/eco1-signoff; \
 	wait
+	tail -3 $(CHECK)/outcome/signoff.log $(CHECK)/outcome/eco1-signoff.log
 	for check in $(AFTER_SIGNOFF); do \
 	  $(MAKE) $$check $(SIGNOFF_CHECKS) > $(CHECK)/outcome/$$check.log 2>&1; echo $$? > $(CHECK)/outcome/$$check; \
 	done
-	@status=0; for check in signoff $(BESIDE_SIGNOFF) $(AFTER_SIGNOFF); do \
+	@status=0; for check in $(SIGNOFF_LEVELS) $(BESIDE_SIGNOFF) $(AFTER_SIGNOFF); do \
 	  code=$$(cat $(CHECK)/outcome/$$check 2>/dev/null || echo missing); \
 	  if [ "$$code" = 0 ]; then outcome=pass; \
-	  elif [ $$check != signoff ] && grep -q "^$$check[[:space:]]" signoff/pending; then outcome="fail, listed in signoff/pending"; \
+	  elif ! echo "$(SIGNOFF_LEVELS)" | grep -qw -- $$check && grep -q "^$$check[[:space:]]" signoff/pending; then \
+	    outcome="fail, listed in signoff/pending"; \
 	  else outcome="FAIL ($$code)"; status=1; tail -20 $(CHECK)/outcome/$$check.log 2>/dev/null; fi; \
-	  printf '%-18s %s\n' $$check "$$outcome"; \
+	  printf '%-22s %s\n' $$check "$$outcome"; \
 	done; \
 	if [ $$status = 0 ]; then echo "make signoff: every check passed or is listed"; else echo "make signoff: FAIL"; fi; \
 	exit $$status
@@ -362,10 +380,11 @@ eco1-lock-figures: $(ECO_SRC)/applied
 	cd $(ECO_SRC) && ! python3 model/lock_figures.py --runs 4 --limit 1 --jobs 4 > $(ECO_CHECK)/lock_figures_bad.txt
 	grep -q "lock figures: FAIL" $(ECO_CHECK)/lock_figures_bad.txt
 
-# Digests of every checkpoint, for comparing a whole run with another machine's stage by stage. Every stage repeats
-# byte for byte on one machine, while runs on two machines of the same kind departed after the route stage.
+# Digests of every checkpoint but the GDS, which holds its date, for comparing a whole run with another machine's
+# stage by stage. Every stage repeats byte for byte on one machine, while runs on two machines of the same kind
+# departed after the route stage.
 STAGE_FILES = synth.v 1_floorplan.odb 2_pdn.odb 3_place_global.odb 3_place.odb 4_cts.odb 5_1_route.odb 5_route.odb \
-  6_eco_1.odb 6_eco.odb final.odb final.v final.gds
+  6_eco_1.odb 6_eco.odb final.odb final.v
 .PHONY: digests
 digests:
 	cd $(BUILD) && sha256sum $(STAGE_FILES) > digests.txt
@@ -376,3 +395,72 @@ eco1-floorplan: $(ECO)/final.odb $(BUILD)/3_place_global.odb
 	openroad -python -exit scripts/check_floorplan.py $< $(ECO)/scan_chains.txt --utilization-db $(BUILD)/3_place_global.odb
 	openroad -python -exit scripts/check_floorplan.py $< $(ECO)/scan_chains.txt --utilization-db $(BUILD)/3_place_global.odb \
 	  --edits tests/cases/floorplan_bad_edits.json --expect-fail outline,macros,keepout,pins,layers,scan
+
+# ECO 1 stages on a copy of 1.0's routed database
+.PHONY: eco1 eco1-place eco1-route eco1-finish eco1-equiv
+ECO_SHARED = flow/wire_rc.tcl flow/route_settings.tcl flow/stage_report.tcl flow/area.tcl constraints/func.sdc
+STAGE_INPUTS_eco1_cones = flow/eco1_cones.tcl flow/eco1_cones.py
+STAGE_INPUTS_eco1_scan = flow/eco1_scan.tcl
+STAGE_INPUTS_eco1_clock = flow/eco1_clock.tcl
+STAGE_INPUTS_eco1_route = flow/eco1_route.tcl flow/eco1_changes.tcl flow/eco1_corners.tcl signoff/sqa_eco1.toml $(ECO_SHARED)
+STAGE_INPUTS_eco1_repair = flow/eco1_repair.tcl flow/eco1_changes.tcl flow/eco1_corners.tcl flow/memory_inputs.tcl \
+  signoff/sqa_eco1.toml $(ECO_SHARED)
+STAGE_INPUTS_eco1_antenna = flow/eco1_antenna.tcl flow/eco1_changes.tcl flow/eco1_corners.tcl signoff/sqa_eco1.toml \
+  $(ECO_SHARED)
+STAGE_INPUTS_eco1_finish = flow/eco1_finish.tcl flow/libraries.tcl
+ECO_ENV = BUILD_DIR=$(ECO) BASE_DIR=$(BUILD)
+ECO_STAGE_FILES = synth.v eco1_cones.odb eco1_scan.odb eco1_clock.odb eco1_route.odb eco1_repair.odb eco1_antenna.odb \
+  final.odb final.v
+
+eco1: $(ECO)/final.gds $(ECO)/final.png $(ECO)/frozen.toml
+eco1-place: $(ECO)/eco1_clock.odb
+eco1-route: $(ECO)/eco1_repair.odb
+eco1-finish: $(ECO)/final.gds $(ECO)/final.png
+
+$(ECO)/eco1_cones.odb: $(BUILD)/final.odb $(BUILD)/synth.v $(ECO)/synth.v $(ECO)/eco1_cones.stamp
+	$(call run,$(ECO_ENV) SRC_SYNTH=$(ECO)/synth.v $(OPENROAD) flow/eco1_cones.tcl,$(ECO)/eco1_cones.log)
+	@head -14 $(ECO)/eco1_cones.rpt
+
+$(ECO)/eco1_scan.odb: $(ECO)/eco1_cones.odb $(ECO)/eco1_scan.stamp
+	$(call run,$(ECO_ENV) $(OPENROAD) flow/eco1_scan.tcl,$(ECO)/eco1_scan.log)
+	@head -8 $(ECO)/eco1_scan.rpt
+
+$(ECO)/eco1_clock.odb: $(ECO)/eco1_scan.odb $(ECO)/eco1_clock.stamp
+	$(call run,$(ECO_ENV) $(OPENROAD) flow/eco1_clock.tcl,$(ECO)/eco1_clock.log)
+	@head -8 $(ECO)/eco1_clock.rpt
+
+$(ECO)/eco1_route.odb: $(ECO)/eco1_clock.odb $(ECO)/eco1_route.stamp
+	$(call run,$(ECO_ENV) $(OPENROAD) flow/eco1_route.tcl,$(ECO)/eco1_route.log)
+	@head -22 $(ECO)/eco1_route.rpt
+
+$(ECO)/eco1_repair.odb: $(ECO)/eco1_route.odb $(ECO)/eco1_repair.stamp
+	$(call run,$(ECO_ENV) $(OPENROAD) flow/eco1_repair.tcl,$(ECO)/eco1_repair.log)
+	@head -26 $(ECO)/eco1_repair.rpt
+
+$(ECO)/eco1_antenna.odb: $(ECO)/eco1_repair.odb $(ECO)/eco1_antenna.stamp
+	$(call run,$(ECO_ENV) $(OPENROAD) flow/eco1_antenna.tcl,$(ECO)/eco1_antenna.log)
+	@head -22 $(ECO)/eco1_antenna.rpt
+
+$(ECO)/final.odb: $(ECO)/eco1_antenna.odb $(ECO)/eco1_finish.stamp
+	$(call run,$(ECO_ENV) $(OPENROAD) flow/eco1_finish.tcl,$(ECO)/eco1_finish.log)
+	@cat $(ECO)/eco1_finish.rpt
+
+$(ECO)/final.v: $(ECO)/final.odb
+
+$(ECO)/final.gds: $(ECO)/final.odb flow/stream.py
+	$(call run,klayout -b -r flow/stream.py -rd in_def=$(ECO)/final.def -rd design=sqa -rd out_gds=$@,$(ECO)/stream.log)
+
+$(ECO)/final.png: $(ECO)/final.gds flow/picture.py
+	$(call run,klayout -zz -r flow/picture.py -rd in_gds=$< -rd out_png=$@,$(ECO)/picture.log)
+
+# sign-off's [frozen] table: 1.0's database as the start, with the cells that the ECO stages removed and the flops
+# and clock buffers that they added as exceptions, named as the stages listed them
+$(ECO)/frozen.toml: $(ECO)/final.odb flow/eco1_frozen.py
+	python3 flow/eco1_frozen.py --start $(BUILD)/final.odb --stages $(ECO) --out $@
+
+# equivalence of the placed ECO netlist with the patched one, cone by cone, before routing; 1.0's own netlist must fail
+eco1-equiv: $(ECO)/eco1_clock.odb
+	python3 flow/eco1_cones.py --base $(BUILD)/synth.v --patched $(ECO)/synth.v --plan $(ECO)/eco1_equiv_plan.tcl \
+	  --report $(ECO)/eco1_equiv_endpoints.txt --layout $(ECO)/eco1_clock.v
+	! python3 flow/eco1_cones.py --base $(BUILD)/synth.v --patched $(ECO)/synth.v --plan $(ECO)/eco1_bad_plan.tcl \
+	  --report $(ECO)/eco1_bad_endpoints.txt --layout $(BUILD)/final.v > $(ECO)/eco1_equiv_bad.log 2>&1

@@ -82,7 +82,10 @@
       "+test=converge",
       "+test=test_mode"
     ],
-    "timescale": "1ns/1ps"
+    "timescale": "1ns/1ps",
+    "defines": {
+      "SQA_CASES": "\"build/eco1/src/tests/cases\""
+    }
   },
   "spec": "doc/specification.rst",
   "model": "build/eco1/src/model/sqa_model.py",
