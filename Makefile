@@ -332,8 +332,10 @@ $(ECO_SRC)/build/sky130/synth.v: $(ECO_SRC)/applied flow/synth_sky130.tcl
 	mkdir -p $(ECO_SRC)/build/sky130
 	cd $(ECO_SRC) && $(call run,EQ_TAPS=$(EQ_TAPS) yosys -c $(CURDIR)/flow/synth_sky130.tcl,build/sky130/synth.log)
 
+# Checks of the sources alone read no [frozen] table, which the ECO's layout stages write.
 eco1-bench: $(ECO_SRC)/applied
-	signoff run signoff/sqa_eco1.toml --only lock,design,bench -j 4 --out build/signoff/eco1_bench
+	@echo "# no layout yet" > $(ECO)/no_frozen.toml
+	signoff run signoff/sqa_eco1.toml --only lock,design,bench -j 4 -D frozen=$(ECO)/no_frozen.toml --out build/signoff/eco1_bench
 
 # own checks of the ECO's layout, run inside the patched copy so that the RTL, bench and cases are the patched ones
 ECO_CHECK = $(CURDIR)/build/check/eco1
@@ -402,6 +404,7 @@ ECO_SHARED = flow/wire_rc.tcl flow/route_settings.tcl flow/stage_report.tcl flow
 STAGE_INPUTS_eco1_cones = flow/eco1_cones.tcl flow/eco1_cones.py
 STAGE_INPUTS_eco1_scan = flow/eco1_scan.tcl
 STAGE_INPUTS_eco1_clock = flow/eco1_clock.tcl
+STAGE_INPUTS_eco1_timing = flow/eco1_timing.tcl flow/eco1_corners.tcl $(ECO_SHARED)
 STAGE_INPUTS_eco1_route = flow/eco1_route.tcl flow/eco1_changes.tcl flow/eco1_corners.tcl signoff/sqa_eco1.toml $(ECO_SHARED)
 STAGE_INPUTS_eco1_repair = flow/eco1_repair.tcl flow/eco1_changes.tcl flow/eco1_corners.tcl flow/memory_inputs.tcl \
   signoff/sqa_eco1.toml $(ECO_SHARED)
@@ -409,11 +412,11 @@ STAGE_INPUTS_eco1_antenna = flow/eco1_antenna.tcl flow/eco1_changes.tcl flow/eco
   $(ECO_SHARED)
 STAGE_INPUTS_eco1_finish = flow/eco1_finish.tcl flow/libraries.tcl
 ECO_ENV = BUILD_DIR=$(ECO) BASE_DIR=$(BUILD)
-ECO_STAGE_FILES = synth.v eco1_cones.odb eco1_scan.odb eco1_clock.odb eco1_route.odb eco1_repair.odb eco1_antenna.odb \
+ECO_STAGE_FILES = synth.v eco1_cones.odb eco1_scan.odb eco1_clock.odb eco1_place.odb eco1_route.odb eco1_repair.odb eco1_antenna.odb \
   final.odb final.v
 
 eco1: $(ECO)/final.gds $(ECO)/final.png $(ECO)/frozen.toml
-eco1-place: $(ECO)/eco1_clock.odb
+eco1-place: $(ECO)/eco1_place.odb
 eco1-route: $(ECO)/eco1_repair.odb
 eco1-finish: $(ECO)/final.gds $(ECO)/final.png
 
@@ -429,7 +432,11 @@ $(ECO)/eco1_clock.odb: $(ECO)/eco1_scan.odb $(ECO)/eco1_clock.stamp
 	$(call run,$(ECO_ENV) $(OPENROAD) flow/eco1_clock.tcl,$(ECO)/eco1_clock.log)
 	@head -8 $(ECO)/eco1_clock.rpt
 
-$(ECO)/eco1_route.odb: $(ECO)/eco1_clock.odb $(ECO)/eco1_route.stamp
+$(ECO)/eco1_place.odb: $(ECO)/eco1_clock.odb $(ECO)/eco1_timing.stamp
+	$(call run,$(ECO_ENV) $(OPENROAD) flow/eco1_timing.tcl,$(ECO)/eco1_timing.log)
+	@head -6 $(ECO)/eco1_timing.rpt
+
+$(ECO)/eco1_route.odb: $(ECO)/eco1_place.odb $(ECO)/eco1_route.stamp
 	$(call run,$(ECO_ENV) $(OPENROAD) flow/eco1_route.tcl,$(ECO)/eco1_route.log)
 	@head -22 $(ECO)/eco1_route.rpt
 

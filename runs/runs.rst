@@ -214,3 +214,12 @@ corner, mode ``func``. Area is the standard-cell area.
      - 0
      - 0
      - 890,529
+   * - 022-repeatability
+     - 6570152 and 7347867 (1.0 stages), on record 021's checkpoints
+     - route and route repair again, with address-space randomization off and on 8 processors: every checkpoint equal byte for byte
+     - -0.011 (flow, after route repair)
+     - -0.022
+     - +0.035 (fast, flow)
+     - 0
+     - 0
+     - 890,339
