@@ -464,6 +464,15 @@ A word accepted later than the window sets ``STATUS.err_overflow`` and stops
 the count. Software then writes ``COMMAND.err_start`` again and the ECC
 decoder starts again at a frame sync.
 
+Release 1.1 (ECO 1) decides the lock on the first two corrected words, so the
+ECC decoder sees these differences from 1.0. The first word can wait up to 16
+steps longer with ``ecc_ready`` low, since a candidate is compared only once
+its 64 bits are written. Between the first and the second word the lock is
+provisional, ``STATUS.err_locked`` reads 0 and the counts read 0. Both words
+are counted when the lock stands. ``ERR_LOCK`` bits 13:8 give the second
+word's disagreeing bits. ``COMMAND.err_stop`` during a provisional lock, or a
+second word more than 4,096 steps late, leaves both words uncounted.
+
 Resets
 ------
 
@@ -538,7 +547,9 @@ and each is a row of the *Design review*.
      - What software must do
    * - A wrong lock when the right sync is missing from the alignment buffer
        at the first comparison (DR-15). It shows as an error rate near one
-       half.
+       half. Release 1.0 locked wrong in about 6% of such starts in the
+       reference model, release 1.1 in 0.009% (section Lock limits of the
+       specification).
      - Read ``ERR_TOTAL`` and ``ERR_BITS`` early in each measurement. When
        about half of the bits differ, or ``STATUS.err_lock_failed`` is set,
        write ``COMMAND.err_start`` again and have the ECC decoder start again

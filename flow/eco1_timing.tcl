@@ -37,12 +37,59 @@ set_dont_use [get_lib_cells {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_
 puts "eco1 timing: [llength $new_names] new cells, [dict size $masters] cells of 1.0"
 
 # placement estimates on every net
-# The routed nets of 1.0 read about as their wires do, and the new nets have none yet.
-unset_case_analysis [get_ports scan_en]
+# The routed nets of 1.0 read about as their wires do, and the new nets have none yet. Repair sees scan_en free,
+# as in 1.0's placement, and works to a 1.0 ns transition, since single-size gates of the new cones drove long
+# wires to the alignment buffer's address pins at 1.25 ns.
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 set setup_before [sta::worst_slack -max -scene slow]
 set tns_before [sta::total_negative_slack -max -scene slow]
+unset_case_analysis [get_ports scan_en]
+set_max_transition 1.0 [current_design]
+
+# the new flops' resets
+# The cones stage put the new flops' reset pins on leaf nets of 1.0's reset tree, whose sg13g2_buf_1 stages then
+# drove up to 0.22 pF, and the recovery checks of the error counter missed by 0.5 ns after routing. On each such
+# net the new flops take their reset from a buffer of their own, so that 1.0's reset tree keeps its load.
+set reset_groups [dict create]
+foreach name $new_names {
+  if {![string match *_reg $name]} {
+    continue
+  }
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    error "eco1 timing: no new register $name"
+  }
+  set reset [$inst findITerm RESET_B]
+  if {$reset ne "NULL" && [$reset getNet] ne "NULL"} {
+    dict lappend reset_groups [[$reset getNet] getName] "$name/RESET_B"
+  }
+}
+set reset_buffers 0
+dict for {net_name pins} $reset_groups {
+  set net [$block findNet $net_name]
+  set old_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![dict exists $is_new [[$iterm getInst] getName]]} {
+      incr old_loads
+    }
+  }
+  if {$old_loads == 0} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set location [list [ord::dbu_to_microns [expr {$x / [llength $pins]}]] [ord::dbu_to_microns [expr {$y / [llength $pins]}]]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pins] -location $location -buffer_name eco1_reset \
+    -net_name eco1_reset_net
+  incr reset_buffers
+}
+puts "eco1 timing: $reset_buffers reset buffers for [dict size $reset_groups] reset nets of new flops"
 
 # electrical rules, then setup
 set existing [dict create]
@@ -51,7 +98,40 @@ foreach inst [$block getInsts] {
 }
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
+
+# series rebuffer cells that this repair made
+# As at 1.0's placement, setup repair strung up to 21 rebuffer cells in series on a side branch of the candidate
+# fetch (2.4 ns). A new rebuffer cell whose one load is another new one within 50 um is removed; 1.0's stay.
+proc new_rebuffer_chain {existing} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]] || [dict exists $existing [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || [llength [[$output getNet] getBTerms]] > 0} {
+      continue
+    }
+    set next [[lindex $loads 0] getInst]
+    lassign [$inst getLocation] x y
+    lassign [$next getLocation] next_x next_y
+    if {[string match rebuffer* [$next getName]] && ![dict exists $existing [$next getName]]
+        && [ord::dbu_to_microns [expr {abs($x - $next_x) + abs($y - $next_y)}]] < 50.0} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+set chain [new_rebuffer_chain $existing]
+if {[llength $chain] > 0} {
+  remove_buffers {*}$chain
+}
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_buffering
 repair_design -slew_margin 10 -cap_margin 10
+source flow/memory_inputs.tcl
+buffer_memory_inputs
 
 # 1.0's cells back to their own sizes
 set restored 0
@@ -84,17 +164,19 @@ foreach inst $locked {
 
 check_placement -verbose
 global_connect
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 set setup_after [sta::worst_slack -max -scene slow]
 set tns_after [sta::total_negative_slack -max -scene slow]
-set_case_analysis 0 [get_ports scan_en]
 
 write_db $build/eco1_place.odb
 
 set report [open $build/eco1_timing.rpt w]
 puts $report [format "%-34s %.3f -> %.3f ns" "setup slow, placement estimates" $setup_before $setup_after]
 puts $report [format "%-34s %.3f -> %.3f ns" "setup tns slow" $tns_before $tns_after]
+puts $report [format "%-34s %d" "reset buffers for new flops" $reset_buffers]
 puts $report [format "%-34s %d" "cells added by repair" $repair_added]
+puts $report [format "%-34s %d" "series rebuffer cells removed" [llength $chain]]
 puts $report [format "%-34s %d" "cells of 1.0 given their size back" $restored]
 puts $report [format "%-34s %d s" "time" [expr {[clock seconds] - $start}]]
 close $report
