@@ -133,34 +133,23 @@ proc unroute_worst_endpoint {path_delay} {
   lappend unrouted_names [$net getName]
 }
 
+# 1.0's buffers stay, since the frozen placement would count each one removed
 if {[sta::worst_slack -max -scene slow] < 0 || [sta::worst_slack -max -scene fast] < 0} {
   unroute_worst_endpoint max
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
 }
 if {[sta::worst_slack -min -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0} {
   unroute_worst_endpoint min
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
 }
 
-# 1.0's cells keep their sizes
-# A resized cell of 1.0 can overlap its neighbours and would then move, which the frozen placement forbids. Each
-# gets its own size back, so that repair keeps only what it did with new cells and buffers.
-set released_cells [lindex [database_state $::env(BASE_DIR)/final.odb] 0]
-set restored 0
-dict for {name state} $released_cells {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [[$inst getMaster] getName] ne [lindex $state 0]} {
-    $inst swapMaster [[ord::get_db] findMaster [lindex $state 0]]
-    incr restored
-  }
-}
-puts "eco1: $restored cells of 1.0 given their size back"
 set_case_analysis 0 [get_ports scan_en]
 set estimated [figures]
 puts "eco1: after repair, placement estimates on changed nets: [dict remove $estimated violators]"
 
 set changes [cell_changes $block $cells_before]
 set changed [changed_nets $block $cells_before $nets_before]
+set restored 0
 foreach name $unrouted_names {
   set net [$block findNet $name]
   if {$net ne "NULL" && $net ni $changed} {
@@ -194,6 +183,38 @@ if {[llength $changed] == 0} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+
+  # 1.0's cells stay in place
+  # A cell of 1.0 that repair sized up keeps its new size where it still fits. One that legalization had to move
+  # gets its own size and place back, which the frozen placement requires, and new cells make room for it.
+  set released_cells [lindex [database_state $::env(BASE_DIR)/final.odb] 0]
+  foreach inst [dict get $changes resized] {
+    set name [$inst getName]
+    if {![dict exists $released_cells $name]} {
+      continue
+    }
+    lassign [dict get $released_cells $name] master location orient
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      incr restored
+    }
+  }
+  if {$restored > 0} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $released_cells [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  puts "eco1: $restored cells of 1.0 given their size and place back"
   check_placement -verbose
   set changes [cell_changes $block $cells_before]
   set changed [lsort -unique [concat $changed [changed_nets $block $cells_before $nets_before]]]
@@ -221,7 +242,7 @@ foreach {key label} {slew "slew violators" capacitance "capacitance violators" f
 puts $report [format "after repair, placement estimates on changed nets: setup wns slow %.3f ns, hold wns fast %.3f ns" \
   [dict get $estimated setup_slow] [dict get $estimated hold_fast]]
 write_changes $report $changes
-puts $report [format "%-34s %21d" "cells of 1.0 given their size back" $restored]
+puts $report [format "%-34s %21d" "cells of 1.0 given size and place back" $restored]
 puts $report [format "%-34s %21d" "nets routed again" [llength $changed]]
 puts $report [format "%-34s %21d" "nets routed again for pin access" [llength $access_nets]]
 puts $report [format "%-34s %21d" "other nets rewired by the router" [llength $rewired]]

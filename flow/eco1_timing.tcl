@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 # new cells only
 # The new cones come from synthesis at their smallest sizes, and the alignment buffer's address cone read -3.3 ns
 # on placement estimates. Repair works on the whole netlist, since buffering is refused on a net with a held load,
-# and afterwards every cell of 1.0 that it resized gets its own size back, so that no cell of 1.0 moves.
+# and no cell of 1.0 moves (below).
 set new_names {}
 foreach list {eco1_cells_added.txt eco1_clock_cells_added.txt} {
   set channel [open $build/$list]
@@ -46,6 +46,11 @@ set setup_before [sta::worst_slack -max -scene slow]
 set tns_before [sta::total_negative_slack -max -scene slow]
 unset_case_analysis [get_ports scan_en]
 set_max_transition 1.0 [current_design]
+
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
 
 # the new flops' resets
 # The cones stage put the new flops' reset pins on leaf nets of 1.0's reset tree, whose sg13g2_buf_1 stages then
@@ -92,10 +97,6 @@ dict for {net_name pins} $reset_groups {
 puts "eco1 timing: $reset_buffers reset buffers for [dict size $reset_groups] reset nets of new flops"
 
 # electrical rules, then setup
-set existing [dict create]
-foreach inst [$block getInsts] {
-  dict set existing [$inst getName] 1
-}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
 
@@ -133,26 +134,52 @@ repair_design -slew_margin 10 -cap_margin 10
 source flow/memory_inputs.tcl
 buffer_memory_inputs
 
-# 1.0's cells back to their own sizes
+# legalize the new cells, those that repair added and those that it resized
+# A cell of 1.0 that repair sized up keeps its new size where it still fits. One that legalization had to move
+# gets its own size and place back, and new cells make room for it.
+set locked {}
+set repair_added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $existing $name]} {
+    incr repair_added
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [$inst getMaster] eq [dict get $masters $name]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 set restored 0
+set resized 0
 dict for {name master} $masters {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "eco1 timing: repair removed $name, a cell of 1.0"
   }
-  if {[$inst getMaster] ne $master} {
+  if {[$inst getMaster] eq $master} {
+    continue
+  }
+  lassign [dict get $places $name] location orient
+  if {[$inst getLocation] ne $location} {
     $inst swapMaster $master
+    $inst setOrient $orient
+    $inst setLocation {*}$location
     incr restored
+  } else {
+    incr resized
   }
 }
-
-# legalize the new cells and those that repair added
 set locked {}
-set repair_added 0
 foreach inst [$block getInsts] {
-  if {![dict exists $existing [$inst getName]]} {
-    incr repair_added
-  } elseif {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_new [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -161,7 +188,6 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-
 check_placement -verbose
 global_connect
 set_case_analysis 0 [get_ports scan_en]
@@ -175,9 +201,10 @@ set report [open $build/eco1_timing.rpt w]
 puts $report [format "%-34s %.3f -> %.3f ns" "setup slow, placement estimates" $setup_before $setup_after]
 puts $report [format "%-34s %.3f -> %.3f ns" "setup tns slow" $tns_before $tns_after]
 puts $report [format "%-34s %d" "reset buffers for new flops" $reset_buffers]
-puts $report [format "%-34s %d" "cells added by repair" $repair_added]
+puts $report [format "%-34s %d" "cells added by repair" [expr {$repair_added - $reset_buffers}]]
 puts $report [format "%-34s %d" "series rebuffer cells removed" [llength $chain]]
-puts $report [format "%-34s %d" "cells of 1.0 given their size back" $restored]
+puts $report [format "%-34s %d" "cells of 1.0 resized in place" $resized]
+puts $report [format "%-34s %d" "cells of 1.0 given size and place back" $restored]
 puts $report [format "%-34s %d s" "time" [expr {[clock seconds] - $start}]]
 close $report
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $build/eco1_timing.rpt
