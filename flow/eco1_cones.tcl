@@ -179,7 +179,18 @@ foreach {net_name leaf} $plan_leaves {
       }
     }
     port {
+      # An input port reaches logic through 1.0's port buffer, and a new cone takes the buffer's output, since
+      # sign-off wants a buffer between every port and its logic.
       set net [[port [lindex $rest 0]] getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+          lappend loads [$iterm getInst]
+        }
+      }
+      if {[llength $loads] == 1 && [regexp {^sg13g2_(buf|dlygate)} [[[lindex $loads 0] getMaster] getName]]} {
+        set net [[[lindex $loads 0] findITerm X] getNet]
+      }
     }
     tie {
       set tie [new_cell [expr {[lindex $rest 0] ? "sg13g2_tiehi" : "sg13g2_tielo"}] "eco1_tie_$ties"]
