@@ -223,3 +223,12 @@ corner, mode ``func``. Area is the standard-cell area.
      - 0
      - 0
      - 890,339
+   * - 023-eco1-development
+     - ECO scripts of 5780dff on record 021's 1.0 database
+     - ECO 1 stage by stage to GDS and sign-off of sqa_eco1: SIGNOFF FAIL, 28 passed (slack, electrical)
+     - -0.809 (sign-off)
+     - -14.26
+     - +0.039 (fast)
+     - 0
+     - 0
+     - 947,676

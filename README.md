@@ -13,21 +13,51 @@ sky130 as a reference.
 
 ![routed layout](runs/021-final.png)
 
-## Release 1.0
+## Releases
 
-Release 1.0 (tag `v1.0`) is signed off. The whole `make signoff` of commit
-6570152 from a clean clone ended in SIGNOFF PASS at level `sqa`, with every
-check of the project's own passing, and `signoff run signoff/sqa.toml
---release` passed on that build at 661c9e3, which adds only a record and the
-empty pending list (record 021). The closure run of 65623a4 (record 020),
-without the abstract's antenna values, gave the same netlist and the same
-figures. Since the release, `make signoff` no longer runs sign-off's RTL
-comparison a second time alone, which stood in while that check was listed
-as a fault of the command (record 016); it passed inside both whole runs. The hand-off views are built by `make views` into
-`build/ihp/views/`, and doc/integration.rst is the chip team's reference for
-them.
+Release 1.0 is signed off. The whole `make signoff` of commit 6570152 from a
+clean clone ended in SIGNOFF PASS at level `sqa`, with every check of the
+project's own passing, and `signoff run signoff/sqa.toml --release` passed on
+that build at 661c9e3, which adds only a record and the empty pending list
+(record 021). The release was tagged `v1.0` at commit 0492aaa; the tag is not
+part of this repository. The closure run of 65623a4 (record 020) gave the
+same netlist and figures. The picture above is release 1.0's.
 
-## Targets and results
+Release 1.1 is ECO 1, the frame-sync lock confirmed on the second corrected
+word, made on 1.0's routed database. It is not released and not signed off.
+Its RTL, model, case and bench changes are the patches in `eco/eco1/`, which
+make applies to a copy in `build/eco1/src/`, since `rtl/` and `constraints/`
+stay as released. Its level in sign-off is `sqa_eco1`
+(`signoff/sqa_eco1.toml`), which includes the same locked limits. What 1.1
+changes is stated in the specification (section Frame sync and lock), the
+interface and the integration notes.
+
+## ECO 1 status
+
+Figures come from the development run of record 023, made stage by stage
+with the ECO scripts of commit 5780dff on record 021's 1.0 database of this
+machine, unless another record is named. No whole `make signoff` of 1.1 has
+been run, so the ECO is not signed off.
+
+| Item | Target | Result | Run |
+|---|---|---|---|
+| Wrong lock, right candidate missing (model, bit error rate 1.1e-3) | at most 0.1% | 2 of 22,680 starts (0.009%, 95% bound 0.028%); 1.0's rule 6.1% | `make eco1-lock-figures` |
+| Right lock lost against 1.0's rule (model) | at most 0.05% | 1 of 22,232 starts (0.004%, 95% bound 0.021%) | `make eco1-lock-figures` |
+| Second-word limit K | derived from the model | 5 bits | specification, section Lock limits |
+| Bench of the patched RTL | all 12 runs, 1.0's workload results | 12 of 12, workload histograms and counters bit for bit 1.0's | 023 |
+| New cases | those of the ECO's review | `ecc_second` (9 runs) and `ecc_provisional` (9 runs), resets alone during a provisional lock; each new check failed once on a planted fault | 023 |
+| Patched RTL, synthesized | | 47,419 cells (1.0: 44,238) | 023 |
+| Changed endpoints | registers, macro pins, ports | 558: 548 register inputs, 10 alignment buffer pins; 292 new registers | 023 |
+| Cells added, removed | | 9,573 added, 5,260 removed, 32 of 1.0 resized in place, 0 moved; 16,813 nets rerouted | 023 |
+| Placed ECO against the patched netlist | equal | equal: cone by cone before routing (15,181 endpoints), and sign-off's `equiv` and `rtl` on the final netlist | 023 |
+| Scan chains | `clk` chains within one flop | 958 x 6 and 959, `pclk` 65 | 023 |
+| New clock sinks | a leaf with fewer than 8 sinks | 39 on 1.0's leaves, 253 on 56 new leaf buffers under 9 new branch buffers | 023 |
+| Setup at the slow corner, sign-off's parasitics | no negative slack at 8.695 ns | missed, -0.809 ns on 69 endpoints (candidate fetch and alignment buffer address) | 023 |
+| Hold | no violation | met, +0.039 ns worst (fast) | 023 |
+| Own checks of the ECO's layout | pass | scan shift, floorplan and scan targets, four-state reset, sky130 against IHP (1,106 results equal) pass; `clk` register skew 0.314 ns at slow against 0.300 ns fails | 023 |
+| Sign-off of `sqa_eco1` | SIGNOFF PASS | SIGNOFF FAIL, 28 passed: `slack` (setup above) and `electrical` (`ecc_valid` without a port buffer, fixed in eaeb555 but not rerun); `frozen`, `equiv`, `rtl`, DRC, LVS, gate-level 24 of 24 and mutants 30 of 30 and 19 of 20 pass | 023 |
+
+## Release 1.0 targets and results
 
 Figures come from record 021 (commit 6570152) unless another record is
 named.
@@ -62,38 +92,71 @@ named.
 ## Status
 
 The RTL was frozen at commit 6904426, with a die of 2,245.32 x 1,122.66 um
-(2.521 mm2) derived in the specification. Changes since then each give their
-reason from a report or a failing test: the register file's staged read mux
-(setup in records 007 and 009), the error counter's lock limit and wait
-(DR-15), and the edge analyzer's operand registers (setup after the tree in
-record 010, 1acd8ba).
+(2.521 mm2) derived in the specification. Changes before release 1.0 each
+give their reason from a report or a failing test: the register file's
+staged read mux (setup in records 007 and 009), the error counter's lock
+limit and wait (DR-15), and the edge analyzer's operand registers (setup
+after the tree in record 010, 1acd8ba). Since 1.0, the RTL changes only
+through the ECO's patches.
 
 Closed: the specification, interface, design review and integration
 documents, the reference model and its test cases, the whole RTL at full
 size, the testbench with twelve runs, coverage and mutants in CI, the
 constraints of both modes, the flow from synthesis to GDS with its scripted
-ECO stage and the hand-off views driven by `make`, sign-off of the whole
-block (records 020 and 021), and the project's own checks (scan shift,
-four-state reset simulation, sky130 against IHP, floorplan and scan targets,
-clock trees, current density, histogram saturation).
+ECO stage and the hand-off views driven by `make`, sign-off of release 1.0
+(records 020 and 021), and the project's own checks. For ECO 1: the RTL,
+model, case and bench patches, the lock figures, the documents, the design
+review rows DR-21 to DR-26, and the ECO's stages from the cone replacement
+to GDS, driven by `make eco1`.
 
 Open:
 
-* The block is about 62% over the 33,000-cell estimate when placed (53,600
-  cells); the error counter alone is about 11,000 cells.
-* Three mutants of the second draw survive (record 017). Two change
-  nothing in any reachable state, and one delays `ecc_ready` by one cycle,
-  which the interface does not fix to a cycle.
-* The error counter can lock a wrong sync in about 4% of the starts whose
-  right candidate is missing (DR-15); comparing a second word is not built.
+* ECO 1 is not signed off and release 1.1 is not cut. Its development run
+  (record 023) misses setup by 0.809 ns at the candidate fetch and the
+  alignment buffer's address: that cone is 44 to 45 gates deep (1.0: 41 to
+  42) and starts in 1.0's logic, whose small gates now also drive the new
+  cones and may be sized up only in place, since the frozen placement keeps
+  every cell of 1.0 where it stood. Repair before routing, reset buffers of
+  their own for the new flops, and sizing 1.0's cells up in place left
+  -0.809 ns; buffering the new cones apart on every shared net made it worse
+  (-1.119 ns after routing). The listed misses stand in signoff/pending.
+* Release 1.0, the one signed off, locks a wrong sync in the starts whose
+  right candidate is missing: about 4% in its specification, 6.1% of
+  22,680 starts in the lock-figure run of the patched model, which applies
+  1.0's rule too. ECO 1 answers it.
+* The ECO's clock stage puts new flops on 1.0's leaves up to 8 sinks and
+  leaves them unbalanced: `clk` register skew read 0.314 ns at slow against
+  the project's 0.300 ns target (record 023).
+* The ECO chain has not run end to end under `make eco1`, and no whole `make
+  signoff` of 1.0 and the ECO from a clean clone has been made; the ECO's
+  hand-off views, their trial and `signoff --release` are not run.
+* The lock-figure targets are judged by the 95% bound of the counted events
+  over 22,680 model starts, where the plan stated none in 3,000 and none in
+  6,000: with the detector's own bursts, about 0.3 wrong locks are expected
+  in 3,000 starts at K = 5, so a run of exactly that size would pass or fail
+  with its seed (specification, section Lock limits).
+* The block is about 62% over the 33,000-cell estimate when placed in 1.0
+  (53,600 cells); the error counter alone is about 11,000 cells, and ECO 1
+  adds about 3,000.
+* Three mutants of 1.0's second draw survive (record 017), and one of the
+  patched RTL's control draw (`lock_count` stuck at 1 in the sync search,
+  19 of 20 killed).
 * A flush of the detector after `fe_valid` stops is not built; a measurement
   ends with `COMMAND.err_stop` and the last steps' bits are not compared
   (DR-16).
 * Resets shorter than 40 ns are outside the specification; two of the four
   single-domain pulses repeat the last APB access (DR-18).
-* The flow's own extraction reads setup 0.25 ns below sign-off's (-0.011
-  against +0.272 ns before the ECO), so the ECO repairs paths that sign-off
-  passes.
+* 1.0's flow times its repair with the kit's standard-cell Liberty
+  (revision 0.1.4), and sign-off with the flow platform's (revision 0.1.3),
+  which reads the released database 0.248 ns faster on the same parasitics
+  (+0.272 against +0.024 ns). This, and not extraction, is the gap that made
+  1.0's ECO stage repair paths that sign-off passes. The ECO 1 stages read
+  sign-off's Liberty and sign-off's own parasitics.
+* The 1.0 flow repeats byte for byte on one machine, but a run on a second
+  machine of the same kind departed after the route stage's global-route
+  repair (record 022). The first departing step and its cause were not
+  found without that machine's files; `make digests` now records every
+  checkpoint's digest so that the next comparison finds the stage.
 * The abstract's antenna values have not been read by a chip's router or
   antenna check (record 019). The Liberty models give each output only its
   longest clock-to-output (integration notes, section Timing the block in
@@ -102,10 +165,8 @@ Open:
   sees the memories as black boxes.
 * The clock-tree stage removes idle buffers in the order of their nets'
   object handles, so the names of the trunk leaf buffers depend on memory
-  addresses. Folding the stage's five copies of the buffer creation into one
-  procedure, with the same steps, renamed four of them at equal timing, so
-  that rewrite waits for a whole run. The stage repeats exactly while the
-  script is unchanged (records 020 and 021).
+  addresses. The ECO's stages find every object by query and register name,
+  never by those names.
 
 ## Layout of the repository
 
@@ -121,13 +182,18 @@ Open:
 | scripts/ | the project's own checks and the views' trial |
 | signoff/ | sign-off configuration and the specification's limits |
 | runs/ | run table and records |
+| eco/eco1/ | ECO 1's patches of the RTL, model, cases and bench |
+| designs/ | the ECO level's design description |
 
 ## Tools
 
 The project needs the tools installed on its build machine: Yosys with
 read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout,
-Python 3 with NumPy, GNU make, the IHP SG13G2 and sky130 kits under
-`$PDK_ROOT`, and the `signoff` command, which is the project's sign-off.
+Python 3 with NumPy, GNU make and patch, the IHP SG13G2 and sky130 kits
+under `$PDK_ROOT`, OpenROAD-flow-scripts' IHP SG13G2 platform under
+`$FLOW_HOME` (the standard-cell Liberty that sign-off reads, which the ECO 1
+stages read too), and the `signoff` command, which is the project's
+sign-off.
 Only a run of `signoff` that ends in SIGNOFF PASS signs the design off.
 
 ## Commands
@@ -142,8 +208,14 @@ Only a run of `signoff` that ends in SIGNOFF PASS signs the design off.
 | `make finish` | fill, GDS and the layout picture |
 | `make views` | hand-off views: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC |
 | `make views-trial` | reads the views as a chip would and compares them with the block's own timing |
-| `make signoff` | every stage to GDS, the views, the sky130 reference, `signoff run` and the own checks, with a table of outcomes |
+| `make signoff` | 1.0 and ECO 1 from their sources to GDS, the sky130 references, the ECO's views, `signoff run` at both levels and the own checks of both layouts, with a table of outcomes |
 | `make checks` | the project's own checks |
 | `make check-histogram` | the histogram's unit bench for bin saturation, and its bad-input build |
 | `make cases` | regenerates tests/cases/ from the model |
 | `make sky130` | sky130 reference synthesis |
+| `make eco1-src` | applies the patches of `eco/eco1/` to a copy of the sources in `build/eco1/src/` |
+| `make eco1-bench` | lock, design and bench checks of `signoff` at level `sqa_eco1` |
+| `make eco1-cases` | regenerates the ECO's cases from the patched model and fails on any difference |
+| `make eco1-lock-figures` | the lock figures of the specification's section Lock limits, and their bad-input run |
+| `make eco1` | ECO 1 on 1.0's routed database: cones, scan, clock leaves, timing, route, repair, antennas, fill, GDS, picture and the frozen table |
+| `make eco1-views` | hand-off views of the ECO's layout into `build/eco1/views/` |
