@@ -166,7 +166,7 @@ Own checks
        ``u_errors.u_sync_search.slot_bits[62]_reg`` of 1.0, sits on a leaf
        that new flops filled to 8 sinks
    * - Current density
-     - not finished when this record was written
+     - pass: worst 19.1% of the kit's limit, on Metal1 (1.0: 19.0%)
 
 What was not checked
 --------------------

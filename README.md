@@ -54,7 +54,7 @@ been run, so the ECO is not signed off.
 | New clock sinks | a leaf with fewer than 8 sinks | 39 on 1.0's leaves, 253 on 56 new leaf buffers under 9 new branch buffers | 023 |
 | Setup at the slow corner, sign-off's parasitics | no negative slack at 8.695 ns | missed, -0.809 ns on 69 endpoints (candidate fetch and alignment buffer address) | 023 |
 | Hold | no violation | met, +0.039 ns worst (fast) | 023 |
-| Own checks of the ECO's layout | pass | scan shift, floorplan and scan targets, four-state reset, sky130 against IHP (1,106 results equal) pass; `clk` register skew 0.314 ns at slow against 0.300 ns fails | 023 |
+| Own checks of the ECO's layout | pass | scan shift, floorplan and scan targets, four-state reset, sky130 against IHP (1,106 results equal), current density (19.1%) pass; `clk` register skew 0.314 ns at slow against 0.300 ns fails | 023 |
 | Sign-off of `sqa_eco1` | SIGNOFF PASS | SIGNOFF FAIL, 28 passed: `slack` (setup above) and `electrical` (`ecc_valid` without a port buffer, fixed in eaeb555 but not rerun); `frozen`, `equiv`, `rtl`, DRC, LVS, gate-level 24 of 24 and mutants 30 of 30 and 19 of 20 pass | 023 |
 
 ## Release 1.0 targets and results
