@@ -187,7 +187,14 @@ proc route_detailed {drc_report} {
 # Nets without parasitics, such as those that a later repair changes, fall back on placement estimates.
 proc read_signoff_parasitics {database out} {
   set config [expr {[info exists ::env(ECO1_SIGNOFF)] ? $::env(ECO1_SIGNOFF) : "signoff/sqa_eco1.toml"}]
-  catch {exec signoff run $config --only parasitics -j 4 -D odb=$database --out $out 2>@ stderr} log
+  # The [frozen] table comes after the last stage, so this run reads an empty one, and files of an earlier run
+  # are removed first so that none is read by mistake.
+  set no_frozen [file join [file dirname $out] no_frozen.toml]
+  set channel [open $no_frozen w]
+  puts $channel "# no layout table while the stages run"
+  close $channel
+  file delete -force $out
+  catch {exec signoff run $config --only parasitics -j 4 -D odb=$database -D frozen=$no_frozen --out $out 2>@ stderr} log
   puts $log
   foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
     if {![file exists $out/parasitics/$corner.spef]} {
