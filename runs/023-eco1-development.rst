@@ -168,12 +168,23 @@ Own checks
    * - Current density
      - pass: worst 19.1% of the kit's limit, on Metal1 (1.0: 19.0%)
 
+After the run
+-------------
+
+``make eco1-place`` then ran the cones, scan, clock and timing stages of
+e480f5d in an empty ECO folder on the same 1.0 database. Every input port
+met a lone buffer or delay cell in its result, ``ecc_valid`` too. With the
+port buffer kept the stages placed differently: 476 scan connections
+changed, 54 leaf buffers and 9 branch buffers were added, and the timing
+stage read -3.933 to -0.426 ns on placement estimates (the run above:
+-2.924 to -0.229 ns). Routing, repair and sign-off were not run on it.
+
 What was not checked
 --------------------
 
 The chain was driven by hand, so ``make eco1`` has not run it end to end,
 and the cones stage's fix for the port buffers (eaeb555) has run only as
-far as its own stage. The hand-off views of the ECO's layout, the views
+far as the timing stage. The hand-off views of the ECO's layout, the views
 trial and ``signoff --release`` were not run.
 
 .. image:: 023-eco1.png
