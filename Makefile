@@ -396,11 +396,11 @@ eco1-floorplan: $(ECO)/final.odb $(BUILD)/3_place_global.odb
 
 # ECO 1 stages on a copy of 1.0's routed database
 .PHONY: eco1 eco1-place eco1-route eco1-finish eco1-equiv
-ECO_SHARED = flow/wire_rc.tcl flow/route_settings.tcl flow/stage_report.tcl flow/area.tcl constraints/func.sdc
-STAGE_INPUTS_eco1_cones = flow/eco1_cones.tcl flow/eco1_cones.py
+ECO_SHARED = flow/wire_rc.tcl flow/eco1_wire_rc.tcl flow/route_settings.tcl flow/stage_report.tcl flow/area.tcl constraints/func.sdc
+STAGE_INPUTS_eco1_cones = flow/eco1_cones.tcl flow/eco1_cones.py flow/wire_rc.tcl flow/eco1_wire_rc.tcl
 STAGE_INPUTS_eco1_scan = flow/eco1_scan.tcl
 STAGE_INPUTS_eco1_clock = flow/eco1_clock.tcl
-STAGE_INPUTS_eco1_timing = flow/eco1_timing.tcl flow/eco1_corners.tcl $(ECO_SHARED)
+STAGE_INPUTS_eco1_timing = flow/eco1_timing.tcl flow/eco1_changes.tcl flow/eco1_corners.tcl $(ECO_SHARED)
 STAGE_INPUTS_eco1_route = flow/eco1_route.tcl flow/eco1_changes.tcl flow/eco1_corners.tcl signoff/sqa_eco1.toml $(ECO_SHARED)
 STAGE_INPUTS_eco1_repair = flow/eco1_repair.tcl flow/eco1_changes.tcl flow/eco1_corners.tcl flow/memory_inputs.tcl \
   signoff/sqa_eco1.toml $(ECO_SHARED)

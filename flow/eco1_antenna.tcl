@@ -3,7 +3,7 @@ set build $::env(BUILD_DIR)
 set start [clock seconds]
 source flow/eco1_corners.tcl
 read_db $build/eco1_repair.odb
-source flow/wire_rc.tcl
+source flow/eco1_wire_rc.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]

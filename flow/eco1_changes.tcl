@@ -233,3 +233,29 @@ proc write_changes {report changes} {
     puts $report [format "%-34s %21d" "cells $kind" [llength [dict get $changes $kind]]]
   }
 }
+
+# new rebuffer cells in series
+# Setup repair can string rebuffer cells in series on a side branch (up to 21, 2.4 ns, at the timing stage of
+# the development run). A new rebuffer cell whose one load is another new one within 50 um is listed; cells
+# named in existing (1.0's) are not.
+proc new_rebuffer_chain {existing} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]] || [dict exists $existing [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || [llength [[$output getNet] getBTerms]] > 0} {
+      continue
+    }
+    set next [[lindex $loads 0] getInst]
+    lassign [$inst getLocation] x y
+    lassign [$next getLocation] next_x next_y
+    if {[string match rebuffer* [$next getName]] && ![dict exists $existing [$next getName]]
+        && [ord::dbu_to_microns [expr {abs($x - $next_x) + abs($y - $next_y)}]] < 50.0} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}

@@ -9,9 +9,9 @@ set db [ord::get_db]
 # Each new flop joins the nearest leaf net of its own clock that has fewer than 8 loads, the kit's fanout limit,
 # within 60 um, the reach that the tree stage gives memory clock pins. The others are clustered as the tree stage
 # clusters sinks, up to 8 within 50 um, and each cluster gets a leaf buffer at its centre, a copy of a leaf buffer
-# of the nearest branch net with room within 100 um. Where no branch within 100 um has room, a branch buffer, a copy
-# of one that the nearest parent net with room drives, takes up to 6 such clusters within 150 um and stands at
-# their centre, so that new flops have as many buffer levels as the others. Six and not eight, since a branch
+# of the nearest branch net with room within 100 um. Where no branch within 100 um has room, a branch buffer (its
+# size below) on the nearest parent net with room takes up to 6 such clusters within 150 um and stands at their
+# centre, so that new flops have as many buffer levels as the others. Six and not eight, since a branch
 # buffer with eight leaf buffers spread over 200 um put its registers 0.1 ns behind their neighbours at the slow
 # corner (placement estimate).
 set fanout_limit 8
@@ -20,6 +20,12 @@ set cluster_diameter 50.0
 set branch_reach 100.0
 set branch_share 6
 set branch_diameter 150.0
+# A new branch buffer is an sg13g2_buf_8, not a copy of the parent's own branch buffers (sg13g2_buf_16): four
+# such copies on one parent net of 1.0 put its 380 registers 0.09 ns late, and the register spread at the slow
+# corner rose from 0.087 to 0.165 ns on placement estimates (1.0's tree against this stage's output); with
+# sg13g2_buf_8, whose input loads the parent about half as much, it rose to 0.141 ns. Smaller ones made the new
+# registers late (sg13g2_buf_4: 0.255 ns).
+set branch_master sg13g2_buf_8
 
 proc plain {name} {
   return [string map {\\ ""} $name]
@@ -296,7 +302,7 @@ dict for {source flops} $sources {
     }
     lassign $parent distance parent_net branch_buffer
     set index [llength $branches]
-    set buffer [odb::dbInst_create $block [$branch_buffer getMaster] "eco1_clkbranch_$index"]
+    set buffer [odb::dbInst_create $block [$db findMaster $branch_master] "eco1_clkbranch_$index"]
     set output [odb::dbNet_create $block "eco1_clkbranchnet_$index"]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $parent_net

@@ -14,7 +14,7 @@ source $build/eco1_cones_plan.tcl
 # Fill cells take every free site, and the new cells need them. The finish stage fills again.
 source flow/corners.tcl
 read_db $base/final.odb
-source flow/wire_rc.tcl
+source flow/eco1_wire_rc.tcl
 read_sdc constraints/func.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -3,7 +3,7 @@ set build $::env(BUILD_DIR)
 set start [clock seconds]
 source flow/eco1_corners.tcl
 read_db $build/eco1_route.odb
-source flow/wire_rc.tcl
+source flow/eco1_wire_rc.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -82,44 +82,8 @@ proc figures {} {
 
 set before [figures]
 puts "eco1: before: [dict remove $before violators]"
-lassign [block_state $block] cells_before nets_before
+lassign [block_state $block] cells_start nets_start
 
-# slew, capacitance and fanout
-# Clock nets are left to the tree, so their violators are reported only. A net over the fanout limit by its
-# diodes alone is kept from repair_design, which would split its loads with a buffer that can land on a
-# critical path. scan_en stays free during repair, as in the earlier stages.
-unset_case_analysis [get_ports scan_en]
-set diode_nets {}
-set electrical_fix 0
-foreach violator [dict get $before violators] {
-  lassign $violator check name
-  if {$check eq "diode fanout"} {
-    set net [get_nets -of_objects [get_pins [string map {\\ {}} $name]]]
-    if {![[sta::sta_to_db_net $net] isDoNotTouch]} {
-      lappend diode_nets $net
-    }
-  } elseif {![clock_pin $name] && !($check eq "slew" && [memory_pin $name])} {
-    set electrical_fix 1
-  }
-}
-if {$electrical_fix} {
-  if {[llength $diode_nets]} {
-    set_dont_touch $diode_nets
-  }
-  repair_design -slew_margin 10 -cap_margin 10
-  if {[llength $diode_nets]} {
-    unset_dont_touch $diode_nets
-  }
-}
-
-# memory inputs near their slew limit get a buffer beside the driver, as in the route stages
-buffer_memory_inputs
-
-# setup and hold
-# With every net routed, repair_timing takes its parasitics from incremental global routing, which this session
-# has not run, and crashed on its first resized cell. The net at the worst endpoint therefore loses its wire
-# first, so that repair works on sign-off's parasitics with placement estimates for changed nets. That net is
-# routed again with the others.
 set unrouted_names {}
 proc unroute_worst_endpoint {path_delay} {
   global unrouted_names
@@ -133,78 +97,111 @@ proc unroute_worst_endpoint {path_delay} {
   lappend unrouted_names [$net getName]
 }
 
-# 1.0's buffers stay, since the frozen placement would count each one removed
-if {[sta::worst_slack -max -scene slow] < 0 || [sta::worst_slack -max -scene fast] < 0} {
-  unroute_worst_endpoint max
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
-}
-if {[sta::worst_slack -min -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0} {
-  unroute_worst_endpoint min
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
-}
-
-set_case_analysis 0 [get_ports scan_en]
-set estimated [figures]
-puts "eco1: after repair, placement estimates on changed nets: [dict remove $estimated violators]"
-
-set changes [cell_changes $block $cells_before]
-set changed [changed_nets $block $cells_before $nets_before]
+# rounds of repair, each routed and read again on sign-off's parasitics
+# In the session's trial one round took the route stage's -0.760 ns to -0.272 ns on sign-off's parasitics, while
+# its estimates read +0.054 ns; a path that one round leaves short is repaired again on its extracted wires.
+set round_before $before
+set after $before
+set rounds {}
 set restored 0
-foreach name $unrouted_names {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && $net ni $changed} {
-    lappend changed $net
-  }
-}
+set drc_count "-"
+set access_nets {}
+set rewired {}
+set routed {}
+set parasitics_after "unchanged"
+set estimated $before
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [block_state $block] cells_before nets_before
 
-if {[llength $changed] == 0} {
-  # nothing changed, so the routed database goes through as it is
-  file copy -force $build/eco1_route.odb $build/eco1_repair.odb
-  file mtime $build/eco1_repair.odb [clock seconds]
-  file delete -force $build/signoff_repair
-  file copy $build/signoff_route $build/signoff_repair
-  set after $before
-  set drc_count "-"
-  set access_nets {}
-  set rewired {}
-  set parasitics_after "unchanged"
-} else {
-  # legalize new and resized cells only
-  # Every other cell is locked in place, so that its wires stay valid.
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" &&
-        $inst ni [dict get $changes added] && $inst ni [dict get $changes resized]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+  # slew, capacitance and fanout
+  # Clock nets are left to the tree, so their violators are reported only. A net over the fanout limit by its
+  # diodes alone is kept from repair_design, which would split its loads with a buffer that can land on a
+  # critical path. scan_en stays free during repair, as in the earlier stages.
+  unset_case_analysis [get_ports scan_en]
+  set diode_nets {}
+  set electrical_fix 0
+  foreach violator [dict get $round_before violators] {
+    lassign $violator check name
+    if {$check eq "diode fanout"} {
+      set net [get_nets -of_objects [get_pins [string map {\\ {}} $name]]]
+      if {![[sta::sta_to_db_net $net] isDoNotTouch]} {
+        lappend diode_nets $net
+      }
+    } elseif {![clock_pin $name] && !($check eq "slew" && [memory_pin $name])} {
+      set electrical_fix 1
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  if {$electrical_fix} {
+    if {[llength $diode_nets]} {
+      set_dont_touch $diode_nets
+    }
+    repair_design -slew_margin 10 -cap_margin 10
+    if {[llength $diode_nets]} {
+      unset_dont_touch $diode_nets
+    }
   }
 
-  # 1.0's cells stay in place
-  # A cell of 1.0 that repair sized up keeps its new size where it still fits. One that legalization had to move
-  # gets its own size and place back, which the frozen placement requires, and new cells make room for it.
-  set released_cells [lindex [database_state $::env(BASE_DIR)/final.odb] 0]
-  foreach inst [dict get $changes resized] {
-    set name [$inst getName]
-    if {![dict exists $released_cells $name]} {
-      continue
+  # memory inputs near their slew limit get a buffer beside the driver, as in the route stages
+  buffer_memory_inputs
+
+  # setup and hold
+  # With every net routed, repair_timing takes its parasitics from incremental global routing, which this session
+  # has not run, and crashed on its first resized cell. The net at the worst endpoint therefore loses its wire
+  # first, so that repair works on sign-off's parasitics with placement estimates for changed nets. That net is
+  # routed again with the others.
+
+  # 1.0's buffers stay, since the frozen placement would count each one removed
+  set chain {}
+  if {[sta::worst_slack -max -scene slow] < 0 || [sta::worst_slack -max -scene fast] < 0} {
+    unroute_worst_endpoint max
+    set existing [dict create]
+    foreach inst [$block getInsts] {
+      dict set existing [$inst getName] 1
     }
-    lassign [dict get $released_cells $name] master location orient
-    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
-      $inst swapMaster [[ord::get_db] findMaster $master]
-      $inst setOrient $orient
-      $inst setLocation {*}$location
-      incr restored
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+    # In the development run this repair strung 13 rebuffer cells in series (1.5 ns) between two new cells 10 um
+    # apart, and sign-off read the path at -0.809 ns; without them, -0.593 on the same parasitics.
+    set chain [new_rebuffer_chain $existing]
+    if {[llength $chain] > 0} {
+      remove_buffers {*}$chain
+      repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering
+    }
+    puts "eco1: [llength $chain] series rebuffer cells removed"
+  }
+  if {[sta::worst_slack -min -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0} {
+    unroute_worst_endpoint min
+    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
+  }
+
+  set_case_analysis 0 [get_ports scan_en]
+  set estimated [figures]
+  puts "eco1: after repair, placement estimates on changed nets: [dict remove $estimated violators]"
+
+  set changes [cell_changes $block $cells_before]
+  set changed [changed_nets $block $cells_before $nets_before]
+  foreach name $unrouted_names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && $net ni $changed} {
+      lappend changed $net
     }
   }
-  if {$restored > 0} {
+
+  if {[llength $changed] == 0} {
+    # nothing changed, so the routed database goes through as it is
+    if {$round == 1} {
+      file copy -force $build/eco1_route.odb $build/eco1_repair.odb
+      file mtime $build/eco1_repair.odb [clock seconds]
+      file delete -force $build/signoff_repair
+      file copy $build/signoff_route $build/signoff_repair
+    }
+    break
+  } else {
+    # legalize new and resized cells only
+    # Every other cell is locked in place, so that its wires stay valid.
     set locked {}
     foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $released_cells [$inst getName]]} {
+      if {[$inst getPlacementStatus] eq "PLACED" &&
+          $inst ni [dict get $changes added] && $inst ni [dict get $changes resized]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
       }
@@ -213,22 +210,65 @@ if {[llength $changed] == 0} {
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
+
+    # 1.0's cells stay in place
+    # A cell of 1.0 that repair sized up keeps its new size where it still fits. One that legalization had to move
+    # gets its own size and place back, which the frozen placement requires, and new cells make room for it.
+    set released_cells [lindex [database_state $::env(BASE_DIR)/final.odb] 0]
+    foreach inst [dict get $changes resized] {
+      set name [$inst getName]
+      if {![dict exists $released_cells $name]} {
+        continue
+      }
+      lassign [dict get $released_cells $name] master location orient
+      if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        incr restored
+      }
+    }
+    if {$restored > 0} {
+      set locked {}
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $released_cells [$inst getName]]} {
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst
+        }
+      }
+      detailed_placement
+      foreach inst $locked {
+        $inst setPlacementStatus PLACED
+      }
+    }
+    puts "eco1: $restored cells of 1.0 given their size and place back"
+    check_placement -verbose
+    set changes [cell_changes $block $cells_before]
+    set changed [lsort -unique [concat $changed [changed_nets $block $cells_before $nets_before]]]
+
+    set counts_before [wire_counts $block]
+    route_global $changed $build/eco1_repair_congestion.rpt
+    lappend access_nets {*}[route_detailed $build/eco1_repair_drc.rpt]
+    set drc_count [drt::detailed_route_num_drvs]
+    lappend rewired {*}[rewired_nets $block $counts_before $changed]
+    lappend routed {*}[lmap net $changed {$net getName}]
+    write_db $build/eco1_repair.odb
+
+    set parasitics_after [read_signoff_parasitics $build/eco1_repair.odb $build/signoff_repair]
+    set after [figures]
   }
-  puts "eco1: $restored cells of 1.0 given their size and place back"
-  check_placement -verbose
-  set changes [cell_changes $block $cells_before]
-  set changed [lsort -unique [concat $changed [changed_nets $block $cells_before $nets_before]]]
+  lappend rounds [list $round [dict get $estimated setup_slow] [dict get $after setup_slow] [dict get $after hold_slow] \
+    [dict get $after hold_fast]]
+  puts [format "eco1: round %d, setup %.3f ns estimated, %.3f ns on sign-off's parasitics" $round \
+    [dict get $estimated setup_slow] [dict get $after setup_slow]]
+  if {[dict get $after setup_slow] >= 0 && [dict get $after hold_slow] >= 0 && [dict get $after hold_fast] >= 0} {
+    break
+  }
+  set round_before $after
 
-  set counts_before [wire_counts $block]
-  route_global $changed $build/eco1_repair_congestion.rpt
-  set access_nets [route_detailed $build/eco1_repair_drc.rpt]
-  set drc_count [drt::detailed_route_num_drvs]
-  set rewired [rewired_nets $block $counts_before $changed]
-  write_db $build/eco1_repair.odb
-
-  set parasitics_after [read_signoff_parasitics $build/eco1_repair.odb $build/signoff_repair]
-  set after [figures]
 }
+set changes [cell_changes $block $cells_start]
+set changed [lsort -unique $routed]
 set antenna_nets [check_antennas -report_file $build/eco1_repair_antennas.rpt]
 
 # report
@@ -243,6 +283,10 @@ puts $report [format "after repair, placement estimates on changed nets: setup w
   [dict get $estimated setup_slow] [dict get $estimated hold_fast]]
 write_changes $report $changes
 puts $report [format "%-34s %21d" "cells of 1.0 given size and place back" $restored]
+puts $report [format "%-34s %21d" "series rebuffer cells removed" [llength $chain]]
+foreach round $rounds {
+  puts $report [format "round %d: setup %.3f ns estimated, on sign-off's parasitics setup %.3f, hold %.3f slow, %.3f fast" {*}$round]
+}
 puts $report [format "%-34s %21d" "nets routed again" [llength $changed]]
 puts $report [format "%-34s %21d" "nets routed again for pin access" [llength $access_nets]]
 puts $report [format "%-34s %21d" "other nets rewired by the router" [llength $rewired]]
