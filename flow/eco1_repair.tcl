@@ -97,9 +97,7 @@ proc unroute_worst_endpoint {path_delay} {
   lappend unrouted_names [$net getName]
 }
 
-# rounds of repair, each routed and read again on sign-off's parasitics
-# In the session's trial one round took the route stage's -0.760 ns to -0.272 ns on sign-off's parasitics, while
-# its estimates read +0.054 ns; a path that one round leaves short is repaired again on its extracted wires.
+# rounds of hold and electrical repair, each routed and read again on sign-off's parasitics
 set round_before $before
 set after $before
 set rounds {}
@@ -144,30 +142,17 @@ for {set round 1} {$round <= 3} {incr round} {
   # memory inputs near their slew limit get a buffer beside the driver, as in the route stages
   buffer_memory_inputs
 
-  # setup and hold
+  # hold
   # With every net routed, repair_timing takes its parasitics from incremental global routing, which this session
   # has not run, and crashed on its first resized cell. The net at the worst endpoint therefore loses its wire
   # first, so that repair works on sign-off's parasitics with placement estimates for changed nets. That net is
   # routed again with the others.
 
-  # 1.0's buffers stay, since the frozen placement would count each one removed
-  set chain {}
-  if {[sta::worst_slack -max -scene slow] < 0 || [sta::worst_slack -max -scene fast] < 0} {
-    unroute_worst_endpoint max
-    set existing [dict create]
-    foreach inst [$block getInsts] {
-      dict set existing [$inst getName] 1
-    }
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
-    # In the development run this repair strung 13 rebuffer cells in series (1.5 ns) between two new cells 10 um
-    # apart, and sign-off read the path at -0.809 ns; without them, -0.593 on the same parasitics.
-    set chain [new_rebuffer_chain $existing]
-    if {[llength $chain] > 0} {
-      remove_buffers {*}$chain
-      repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering
-    }
-    puts "eco1: [llength $chain] series rebuffer cells removed"
-  }
+  # Setup is left to the timing stage. Each setup repair tried here on the routed database made sign-off's slack
+  # worse once its nets were routed again among the routed ones, against the route stage's -0.099 ns: full repair
+  # in rounds gave -0.323 and then -0.490 ns, sizing alone -0.212 ns (this session's trials on the same route
+  # stage database), while their estimates read +0.053, -0.002 and -0.044 ns. Hold and electrical repair add
+  # few cells and stay.
   if {[sta::worst_slack -min -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0} {
     unroute_worst_endpoint min
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
@@ -261,7 +246,7 @@ for {set round 1} {$round <= 3} {incr round} {
     [dict get $after hold_fast]]
   puts [format "eco1: round %d, setup %.3f ns estimated, %.3f ns on sign-off's parasitics" $round \
     [dict get $estimated setup_slow] [dict get $after setup_slow]]
-  if {[dict get $after setup_slow] >= 0 && [dict get $after hold_slow] >= 0 && [dict get $after hold_fast] >= 0} {
+  if {[dict get $after hold_slow] >= 0 && [dict get $after hold_fast] >= 0} {
     break
   }
   set round_before $after
@@ -283,7 +268,6 @@ puts $report [format "after repair, placement estimates on changed nets: setup w
   [dict get $estimated setup_slow] [dict get $estimated hold_fast]]
 write_changes $report $changes
 puts $report [format "%-34s %21d" "cells of 1.0 given size and place back" $restored]
-puts $report [format "%-34s %21d" "series rebuffer cells removed" [llength $chain]]
 foreach round $rounds {
   puts $report [format "round %d: setup %.3f ns estimated, on sign-off's parasitics setup %.3f, hold %.3f slow, %.3f fast" {*}$round]
 }
