@@ -1,6 +1,6 @@
 diff -ruN a/rtl/sqa_errors.sv b/rtl/sqa_errors.sv
---- a/rtl/sqa_errors.sv	2026-12-21 00:43:54.301164367 +0000
-+++ b/rtl/sqa_errors.sv	2026-12-21 00:43:54.308691927 +0000
+--- a/rtl/sqa_errors.sv	2026-12-21 08:35:06.258763412 +0000
++++ b/rtl/sqa_errors.sv	2026-12-21 08:35:06.268871745 +0000
 @@ -32,21 +32,24 @@
  
    logic        fetch_request;
@@ -241,8 +241,8 @@ diff -ruN a/rtl/sqa_errors.sv b/rtl/sqa_errors.sv
        ready_next = words_ready || late_now || lost_needed;
      end
 diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
---- a/rtl/sqa_sync_search.sv	2026-12-21 00:43:54.301477944 +0000
-+++ b/rtl/sqa_sync_search.sv	2026-12-21 00:43:54.308999483 +0000
+--- a/rtl/sqa_sync_search.sv	2026-12-21 08:35:06.258849421 +0000
++++ b/rtl/sqa_sync_search.sv	2026-12-21 08:35:13.912628690 +0000
 @@ -9,10 +9,10 @@
    input  logic        buffer_write,
    output logic        fetch_request,
@@ -340,13 +340,21 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
  
    function automatic logic in_range(input logic [9:0] value, input logic [9:0] low, input logic [9:0] high);
      return value >= low && value <= high;
-@@ -168,10 +182,10 @@
+@@ -165,13 +179,18 @@
+   assign words_done = pair_count[12:3] + {9'd0, buffer_write};
+ 
+   // slot status
++  // A fetch is granted only in a cycle without a buffer write, where
++  // words_done equals pair_count[12:3]; the fetch age is therefore taken from
++  // pair_count alone, which keeps the write strobe off the path to the
++  // buffer's address. In a write cycle the fetch request and tag are unused:
++  // the read is not granted and its tag is not returned.
    always_comb begin
      for (int s = 0; s < SLOTS; s++) begin
        slot_age[s] = words_done - slot_word[s];
 -      fetch_age[s] = slot_age[s] - {8'd0, slot_issued[s]};
 -      slot_needed[s] = slot_offset[s] != 4'd0 ? 2'd3 : 2'd2;
-+      fetch_age[s] = slot_age[s] - {7'd0, slot_issued[s]};
++      fetch_age[s] = pair_count[12:3] - slot_word[s] - {7'd0, slot_issued[s]};
 +      slot_needed[s] = slot_offset[s] != 4'd0 ? 3'd5 : 3'd4;
        slot_complete[s] = slot_stale[s] || slot_returned[s] == slot_needed[s];
 -      slot_eligible[s] = slot_valid[s] && (slot_stale[s] || in_range(slot_age[s], {8'd0, slot_needed[s]}, 10'd1015));
@@ -354,7 +362,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
        slot_fetch[s] = slot_valid[s] && !slot_stale[s] && slot_issued[s] != slot_needed[s] && in_range(fetch_age[s], 10'd1, 10'd512);
        slot_replaced[s] = sync_found && allocate_slot == s[2:0];
        slot_fresh[s] = slot_eligible[s] && !slot_tried[s] && !slot_replaced[s];
-@@ -190,24 +204,25 @@
+@@ -190,24 +209,25 @@
      end
    end
  
@@ -388,7 +396,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        allocate_slot <= 3'd0;
-@@ -224,10 +239,10 @@
+@@ -224,10 +244,10 @@
          slot_word[s] <= 10'd0;
          slot_offset[s] <= 4'd0;
          slot_generation[s] <= 1'b0;
@@ -402,7 +410,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
          slot_tail[s] <= 16'd0;
        end
      end else begin
-@@ -237,18 +252,18 @@
+@@ -237,18 +257,18 @@
            slot_word[s] <= sync_position[13:4];
            slot_offset[s] <= sync_position[3:0];
            slot_generation[s] <= !slot_generation[s];
@@ -427,7 +435,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
                slot_tail[s] <= return_data;
              end
            end
-@@ -287,26 +302,34 @@
+@@ -287,26 +307,34 @@
      end
    end
  
@@ -463,7 +471,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
        for (int s = 0; s < SLOTS; s++) begin
          slot_chosen[s] <= 1'b0;
          slot_tried[s] <= 1'b0;
-@@ -324,12 +347,20 @@
+@@ -324,12 +352,20 @@
        end else if (retry_start || lock_failed) begin
          lock_retrying <= 1'b0;
        end
@@ -485,7 +493,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
              slot_chosen[s] <= slot_eligible[s];
            end else if (retry_start) begin
              slot_chosen[s] <= slot_fresh[s];
-@@ -339,7 +370,8 @@
+@@ -339,7 +375,8 @@
            end
          end
          if (lock_count) begin
@@ -495,7 +503,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
          end
        end
      end
-@@ -351,7 +383,7 @@
+@@ -351,7 +388,7 @@
      if (!rst_n) begin
        wait_steps <= 11'd0;
        wait_over <= 1'b0;
@@ -504,7 +512,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
        wait_steps <= {10'd0, step};
        wait_over <= 1'b0;
      end else if (step && !wait_over) begin
-@@ -362,7 +394,7 @@
+@@ -362,7 +399,7 @@
  
    assign lock_count = (lock_request || lock_waiting) && lock_ready;
    assign lock_busy = lock_waiting || lock_counted || lock_selected || lock_retrying;
@@ -513,7 +521,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
  
    // fewest errors, newest among equals
    always_comb begin
-@@ -381,6 +413,32 @@
+@@ -381,6 +418,32 @@
  
    assign winner_valid = winner_key != 9'h1ff;
  
@@ -546,7 +554,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
    function automatic logic [2:0] recency(input logic [2:0] next_slot, input logic [2:0] slot);
      logic [3:0] distance;
      distance = {1'b0, next_slot} + 4'd9 - {1'b0, slot};
-@@ -392,12 +450,13 @@
+@@ -392,12 +455,13 @@
      return distance[2:0];
    endfunction
  
@@ -564,7 +572,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
      end
    end
  
-@@ -407,6 +466,10 @@
+@@ -407,6 +471,10 @@
        selected_slot <= 3'd0;
        selected_found <= 1'b0;
        selected_late <= 1'b0;
@@ -575,7 +583,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
      end else begin
        selected_slot <= winner;
        selected_found <= winner_valid && winner_key[8:3] <= LOCK_LIMIT && !slot_replaced[winner];
-@@ -425,8 +488,20 @@
+@@ -425,8 +493,20 @@
      end
    end
  
