@@ -1,6 +1,10 @@
 export PDK_ROOT ?= /opt/pdk
 
 BUILD ?= build/ihp
+# ECO 1's build, set here since rules above its own section name it in their prerequisites, which make
+# expands as it reads them
+ECO = build/eco1
+ECO_SRC = $(ECO)/src
 # empty keeps the RTL's tap count
 EQ_TAPS ?=
 RTL ?= $(wildcard rtl/*.sv) $(wildcard rtl/ihp/*.sv)
@@ -286,8 +290,6 @@ checks: ci-floorplan check-reset check-scan check-kits clock-tree current-densit
 FORCE:
 
 # ECO 1: the patched RTL, bench, model and cases in a copy of the released sources, on 1.0's routed database
-ECO = build/eco1
-ECO_SRC = $(ECO)/src
 ECO_PATCHES = $(sort $(wildcard eco/eco1/*.patch))
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_SIGNOFF_OUT ?= build/signoff/sqa_eco1
