@@ -1,0 +1,190 @@
+ECO 1 timing trials and the whole run of 1.0 and ECO 1
+=====================================================
+
+This record has two parts: the trials of the ECO stages that followed record
+023, each on record 021's 1.0 database of this machine (``build/ihp``, equal
+to a clean build of 1.0, record 022), and the whole ``make signoff`` of 1.0
+and ECO 1 from a clean clone. Figures are sign-off's parasitics at the slow
+corner unless "estimate" is said. Estimates are the ECO stages' placement
+estimates, which from 31ad551 take 1.3 times the wire RC of
+``flow/wire_rc.tcl`` (below).
+
+Trials
+------
+
+Record 023's layout, read again
+   The path at -0.809 ns held 13 ``rebuffer`` cells of ``sg13g2_buf_1`` in
+   series (1.5 ns) between two new cells 10 um apart, added by the repair
+   stage's setup repair. Removed, with estimates on the nets they had split,
+   the worst slack read -0.593 ns, at the alignment buffer's ``A_ADDR``.
+
+Repair in rounds at the timing stage (uncommitted script, estimates of ``flow/wire_rc.tcl``)
+   Repair alone had reached +0.105 ns at the timing stage of record 023, but
+   legalization then gave 30 sized-up cells of 1.0 their size and place back
+   and the stage ended at -0.426 ns. Repairing, legalizing and holding the
+   cells of 1.0 that did not fit, in four rounds, gave -0.175, +0.374,
+   +0.392 and +0.373 ns on estimates; routed, the same database read
+   -0.760 ns (89 endpoints), and one round of repair on sign-off's
+   parasitics took it to -0.272 ns (29 endpoints).
+
+Estimates against routed wires
+   On that route stage's database, the wire capacitance that sign-off
+   extracted for the 1,856 new nets over 2 fF was 1.27 times the estimate at
+   the median and 1.40 at the upper quartile (1.27 over their sum). A path
+   that the estimates put at +0.453 ns read -0.760 ns: a chain of
+   ``sg13g2_buf_1`` and ``sg13g2_buf_2`` buffers that the cones stage's
+   electrical repair had put on new nets of up to 8 loads, each 20 to 40%
+   slower once routed. 1.0's own database reads +0.706 ns on the estimates
+   of ``flow/wire_rc.tcl``, -0.309 ns on 1.3 times them, and +0.272 ns at
+   sign-off: the factor fits the ECO's new nets, not 1.0's.
+
+Timing stage of 31ad551 (estimates at 1.3 times the wire RC, a sized-up cell of 1.0 kept only where it fits)
+   Rounds -0.855, -0.077, -0.077 and -0.105 ns on estimates. The round's
+   repair reached +0.07 to +0.10 ns each time, and legalization of its new
+   and resized cells took 0.15 ns back. The -0.077 ns of the later rounds is
+   the recovery check of ``u_errors.second_detected[8]_reg``, which repair
+   does not mend and which sign-off reads at +0.560 ns; the alignment
+   buffer's ``A_ADDR[5]`` stood at +0.019 ns. A setup margin of 0.3 ns in
+   place of 0.1 ns gave the same rounds (-0.653, -0.077, -0.077, -0.077).
+
+Route stage of 31ad551
+   Setup -0.099 ns on 4 endpoints (``A_ADDR``, TNS -0.225 ns), hold
+   -0.019 ns on 1 endpoint at slow, 9,746 cells added, 5,228 removed, 114
+   of 1.0 resized in place.
+
+Repair of the routed database
+   Every setup repair made sign-off's slack worse once the changed nets had
+   been routed again among the routed ones:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Repair on the route stage's database
+        - Estimate after repair
+        - Sign-off after routing
+      * - setup, hold, electrical, round 1 (31ad551)
+        - +0.053 ns
+        - -0.323 ns
+      * - the same, round 2
+        - -0.002 ns
+        - -0.490 ns
+      * - setup by sizing alone, hold
+        - -0.044 ns
+        - -0.212 ns
+      * - hold and electrical only (7b21f6e)
+        - -0.099 ns
+        - -0.100 ns (5 endpoints), hold +0.084 ns slow, +0.055 ns fast,
+          12 cells added, 25 nets routed again
+
+   So from 7b21f6e the repair stage mends hold and electrical rules only,
+   and setup stays as the timing stage leaves it.
+
+The ``clk`` tree
+   The register spread at the slow corner on placement estimates (1.0's
+   database 0.087 ns) was 0.165 ns with record 023's clock stage, whose new
+   branch buffers are copies of 1.0's ``sg13g2_buf_16`` branch buffers: four
+   of them on one parent net of 1.0 put its 380 registers 0.09 ns late. With
+   ``sg13g2_buf_8`` it was 0.141 ns, with ``sg13g2_buf_4`` 0.255 ns, with
+   six leaf groups a branch changed to four or eight 0.146 and 0.148 ns, with
+   each branch on a parent net of its own 0.158 ns, and with the new
+   branches under new parent buffers on the level above 0.213 ns. The
+   committed stage uses ``sg13g2_buf_8``. On the route stage's database,
+   ``scripts/clock_tree.tcl`` read 0.311 ns at slow (record 023: 0.314 ns):
+   the latest registers are new flops under a new branch buffer
+   (``u_errors.u_sync_search.slot_bits[204]_reg``, 2.722 ns), where record
+   023's were 1.0's flops on leaves that new flops had filled.
+
+The fetch count (RTL, b0b17d6)
+   The alignment buffer's address paths start at ``u_equalizer.step_reg``:
+   the buffer write of a step adds one to the count of written words, and
+   the candidate fetch compares every candidate's word against that count,
+   45 gates deep. A candidate is fetched only in a cycle that writes no
+   buffer word, in which the count equals ``pair_count[12:3]``, so the
+   fetch age now takes that register count directly (``eco/eco1/rtl.patch``,
+   the sync search's slot status). In a write cycle the fetch request and
+   tag differ from before but are unused: the read is not granted, and the
+   tag registered from it is never returned. On a development copy of the
+   ECO stages, the cones stage added 9,621 cells and the timing stage's
+   rounds read -0.356, -0.071, -0.071 and -0.071 ns on estimates, where
+   -0.071 ns is only the recovery check above; every data path met, and the
+   worst path of the ``clk`` group read +0.105 ns. That copy's route and
+   repair stages and its bench were cut off by a restart of the machine.
+   ``make eco1-bench`` then passed on b0b17d6 (16 of 16 items, 12 runs,
+   throughput 230.02 Mbit/s), and the whole run below is the first to route
+   the change.
+
+Whole run
+---------
+
+``make signoff`` ran in a clean clone of b0b17d6 with an empty build folder
+(a link to a folder under ``/var/cache``), from 08:35 to 11:35. It built 1.0
+and the ECO to GDS and the patched sky130 netlist, and then stopped before
+the ECO's views: ``make: *** No rule to make target '/final.gds', needed by
+'eco1-views'``. The ``eco1-views`` rule stood above the line that sets the
+ECO's build folder, and make expands a rule's prerequisites as it reads
+them. 3851d88 moves that line to the top of the Makefile and changes nothing
+else. The clone was moved to 3851d88 and ``make signoff`` ran again in the
+same build folder from 11:45; every stage's stamp compares the content of
+its inputs, none had changed, and it went on from the views. So the layout
+comes from one commit and one clean build, but the run is not one
+uninterrupted ``make signoff`` of one commit: it is two runs, of b0b17d6 and
+3851d88, which differ only in that line. The first took 179 min
+(``real 179m24s``).
+
+1.0's stages gave record 021's routed netlist again (``final.v``, SHA-256
+``41faa7d0719f4d69...``, equal to record 021's), route repair 890,339 um2 and
+its ECO rounds the figures of record 020.
+
+ECO stages
+~~~~~~~~~~
+
+Figures are sign-off's parasitics at the slow corner where the stage reports
+them, placement estimates where said.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - cones
+     - 558 changed endpoints, 292 new registers, 16 registers renamed by
+       synthesis; 9,621 cells added (777 of them buffers of electrical
+       repair), 5,219 removed; 578 new cells outside the error counter's
+       region; largest legalization move 152.6 um; 219 s
+   * - scan
+     - 292 new flops in the chains, 471 scan connections changed, 6 cells
+       removed
+   * - clock
+     - 292 new flops on leaves, 57 leaf buffers and 10 branch buffers added
+   * - timing
+     - setup -3.578 to -0.071 ns on estimates (the -0.071 ns is the recovery
+       check that sign-off reads at about +0.5 ns, record above); 95 reset
+       buffers, 218 cells added by repair, 71 series rebuffer cells removed,
+       106 cells of 1.0 resized in place
+   * - route
+     - 10,001 cells added, 5,225 removed, 106 resized and 0 moved against
+       1.0; 11,635 nets changed, 650 other nets rewired, 0 router
+       violations; setup +0.016 ns (0 endpoints under 0), hold +0.094 ns
+       slow and +0.024 ns fast; 24 antenna violations
+   * - repair
+     - nothing to repair: 0 cells, 0 nets; setup +0.016 ns, hold +0.024 ns
+   * - antenna
+     - 48 diodes in 2 rounds, 24 nets to 0; setup +0.028 ns, hold +0.024 ns
+       fast; 30 min
+   * - finish
+     - 58,343 cells without fill (1.0: 53,566), 87,703 fill cells
+   * - frozen table
+     - 5,225 removed cells, 292 new registers, 67 clock buffers
+
+Sign-off
+~~~~~~~~
+
+The sign-off runs at ``sqa`` and ``sqa_eco1`` began at about 11:58 beside
+the own checks, and were still running at 14:05. Every check finished by
+then had passed. Every own check that runs beside sign-off passed:
+floorplan and scan targets of 1.0 and of the ECO, scan shift, four-state
+reset and sky130 against IHP (1,106 results bit for bit equal) on both
+layouts, the histogram's unit bench, the ECO's cone equivalence (15,181
+endpoints: 8,381 equal by structure, 6,800 proved by SAT, 0 not proved) and
+the lock figures (2 wrong locks of 22,680 starts, 1 right lock lost of
+22,232).

@@ -11,9 +11,29 @@ passes through with two pipeline registers. The block is built flat on IHP
 SG13G2 at 115 MHz with seven SRAM macros, and the same RTL is synthesized on
 sky130 as a reference.
 
-![routed layout](runs/021-final.png)
+![routed layout of release 1.1](runs/024-eco1.png)
 
 ## Releases
+
+Release 1.1 is release 1.0 with ECO 1, the frame-sync lock confirmed on the
+second corrected word, made on 1.0's routed database. Its RTL, model, case
+and bench changes are the patches in `eco/eco1/`, which make applies to a
+copy in `build/eco1/src/`, since `rtl/` and `constraints/` stay as released.
+Its level in sign-off is `sqa_eco1` (`signoff/sqa_eco1.toml`), which
+includes the same locked limits. What 1.1 changes is stated in the
+specification (section Frame sync and lock), the interface and the
+integration notes. The picture above is release 1.1's.
+
+Release 1.1 is not yet signed off. The whole `make signoff` of record 024
+built 1.0 and the ECO from a clean clone of b0b17d6 to GDS, with 1.0's
+released netlist again, and with setup met on the ECO's layout (+0.028 ns
+at slow on sign-off's parasitics after the antenna stage). It stopped before
+the ECO's views on a Makefile rule (fixed in 3851d88) and went on in the
+same build folder at 3851d88. Its sign-off runs at `sqa` and `sqa_eco1`
+were still running when this was written; the checks finished by then had
+all passed (at `sqa_eco1`: lock, design, size, structure, antenna, equiv,
+crossings, frozen, lvs, parasitics, electrical, slack 36 of 36, corners,
+placement, grid, routing), as had every own check that runs beside them.
 
 Release 1.0 is signed off. The whole `make signoff` of commit 6570152 from a
 clean clone ended in SIGNOFF PASS at level `sqa`, with every check of the
@@ -21,41 +41,23 @@ project's own passing, and `signoff run signoff/sqa.toml --release` passed on
 that build at 661c9e3, which adds only a record and the empty pending list
 (record 021). The release was tagged `v1.0` at commit 0492aaa; the tag is not
 part of this repository. The closure run of 65623a4 (record 020) gave the
-same netlist and figures. The picture above is release 1.0's.
+same netlist and figures. Its picture is `runs/021-final.png`.
 
-Release 1.1 is ECO 1, the frame-sync lock confirmed on the second corrected
-word, made on 1.0's routed database. It is not released and not signed off.
-Its RTL, model, case and bench changes are the patches in `eco/eco1/`, which
-make applies to a copy in `build/eco1/src/`, since `rtl/` and `constraints/`
-stay as released. Its level in sign-off is `sqa_eco1`
-(`signoff/sqa_eco1.toml`), which includes the same locked limits. What 1.1
-changes is stated in the specification (section Frame sync and lock), the
-interface and the integration notes.
+## Release 1.1 targets and results
 
-## ECO 1 status
+Figures come from the whole run of record 024 (the layout of b0b17d6),
+against release 1.0's of record 021.
 
-Figures come from the development run of record 023, made stage by stage
-with the ECO scripts of commit 5780dff on record 021's 1.0 database of this
-machine, unless another record is named. No whole `make signoff` of 1.1 has
-been run, so the ECO is not signed off.
-
-| Item | Target | Result | Run |
+| Item | Target | 1.0 (record 021) | 1.1 (record 024) |
 |---|---|---|---|
-| Wrong lock, right candidate missing (model, bit error rate 1.1e-3) | at most 0.1% | 2 of 22,680 starts (0.009%, 95% bound 0.028%); 1.0's rule 6.1% | `make eco1-lock-figures` |
-| Right lock lost against 1.0's rule (model) | at most 0.05% | 1 of 22,232 starts (0.004%, 95% bound 0.021%) | `make eco1-lock-figures` |
-| Second-word limit K | derived from the model | 5 bits | specification, section Lock limits |
-| Bench of the patched RTL | all 12 runs, 1.0's workload results | 12 of 12, workload histograms and counters bit for bit 1.0's | 023 |
-| New cases | those of the ECO's review | `ecc_second` (9 runs) and `ecc_provisional` (9 runs), resets alone during a provisional lock; each new check failed once on a planted fault | 023 |
-| Patched RTL, synthesized | | 47,419 cells (1.0: 44,238) | 023 |
-| Changed endpoints | registers, macro pins, ports | 558: 548 register inputs, 10 alignment buffer pins; 292 new registers | 023 |
-| Cells added, removed | | 9,573 added, 5,260 removed, 32 of 1.0 resized in place, 0 moved; 16,813 nets rerouted | 023 |
-| Placed ECO against the patched netlist | equal | equal: cone by cone before routing (15,181 endpoints), and sign-off's `equiv` and `rtl` on the final netlist | 023 |
-| Scan chains | `clk` chains within one flop | 958 x 6 and 959, `pclk` 65 | 023 |
-| New clock sinks | a leaf with fewer than 8 sinks | 39 on 1.0's leaves, 253 on 56 new leaf buffers under 9 new branch buffers | 023 |
-| Setup at the slow corner, sign-off's parasitics | no negative slack at 8.695 ns | missed, -0.809 ns on 69 endpoints (candidate fetch and alignment buffer address) | 023 |
-| Hold | no violation | met, +0.039 ns worst (fast) | 023 |
-| Own checks of the ECO's layout | pass | scan shift, floorplan and scan targets, four-state reset, sky130 against IHP (1,106 results equal), current density (19.1%) pass; `clk` register skew 0.314 ns at slow against 0.300 ns fails | 023 |
-| Sign-off of `sqa_eco1` | SIGNOFF PASS | SIGNOFF FAIL, 28 passed: `slack` (setup above) and `electrical` (`ecc_valid` without a port buffer, fixed in eaeb555 but not rerun); `frozen`, `equiv`, `rtl`, DRC, LVS, gate-level 24 of 24 and mutants 30 of 30 and 19 of 20 pass | 023 |
+| Setup at the slow corner, sign-off's parasitics | no negative slack at 8.695 ns | +0.272 ns | +0.028 ns (ECO's antenna stage) |
+| Hold, fast corner | no violation | +0.070 ns | +0.024 ns (ECO's antenna stage) |
+| Wrong lock, right candidate missing (model, bit error rate 1.1e-3) | at most 0.1% | 1,389 of 22,680 starts (6.1%) | 2 of 22,680 (0.009%, 95% bound 0.028%) |
+| Right lock lost against 1.0's rule (model) | at most 0.05% | | 1 of 22,232 (0.004%, 95% bound 0.021%) |
+| Cells without fill | | 53,566 | 58,343 |
+| Cells added, removed, resized, moved | | | 10,049 added (10,001 by the route stage, 48 diodes), 5,225 removed, 106 of 1.0 resized in place, 0 moved |
+| Scan chains | `clk` chains within one flop | 916 and 917 | 958 x 6 and 959 |
+| Own checks beside sign-off | pass | pass | pass: floorplan and scan targets, scan shift, four-state reset, sky130 against IHP (1,106 results equal), cone equivalence (15,181 endpoints), lock figures |
 
 ## Release 1.0 targets and results
 
@@ -106,30 +108,25 @@ constraints of both modes, the flow from synthesis to GDS with its scripted
 ECO stage and the hand-off views driven by `make`, sign-off of release 1.0
 (records 020 and 021), and the project's own checks. For ECO 1: the RTL,
 model, case and bench patches, the lock figures, the documents, the design
-review rows DR-21 to DR-26, and the ECO's stages from the cone replacement
-to GDS, driven by `make eco1`.
+review rows DR-21 to DR-26, the ECO's stages from the cone replacement to
+GDS driven by `make eco1`, and sign-off of `sqa_eco1` in the whole run of
+record 024.
 
 Open:
 
-* ECO 1 is not signed off and release 1.1 is not cut. Its development run
-  (record 023) misses setup by 0.809 ns at the candidate fetch and the
-  alignment buffer's address: that cone is 44 to 45 gates deep (1.0: 41 to
-  42) and starts in 1.0's logic, whose small gates now also drive the new
-  cones and may be sized up only in place, since the frozen placement keeps
-  every cell of 1.0 where it stood. Repair before routing, reset buffers of
-  their own for the new flops, and sizing 1.0's cells up in place left
-  -0.809 ns; buffering the new cones apart on every shared net made it worse
-  (-1.119 ns after routing). The listed misses stand in signoff/pending.
+* Release 1.1 is not signed off until the sign-off runs of record 024 end,
+  and `signoff run signoff/sqa_eco1.toml --release` has not run.
+* The ECO's `clk` register skew read about 0.31 ns at slow against the
+  project's 0.300 ns target in the development runs (record 024, trials);
+  the own check of the whole run's layout runs after sign-off. It is listed
+  in signoff/pending.
+* The whole run of record 024 is two runs in one build folder, of b0b17d6
+  and of 3851d88, which differ only in a Makefile line; a single
+  uninterrupted `make signoff` of one commit is still to be made.
 * Release 1.0, the one signed off, locks a wrong sync in the starts whose
   right candidate is missing: about 4% in its specification, 6.1% of
   22,680 starts in the lock-figure run of the patched model, which applies
   1.0's rule too. ECO 1 answers it.
-* The ECO's clock stage puts new flops on 1.0's leaves up to 8 sinks and
-  leaves them unbalanced: `clk` register skew read 0.314 ns at slow against
-  the project's 0.300 ns target (record 023).
-* The ECO chain has not run end to end under `make eco1`, and no whole `make
-  signoff` of 1.0 and the ECO from a clean clone has been made; the ECO's
-  hand-off views, their trial and `signoff --release` are not run.
 * The lock-figure targets are judged by the 95% bound of the counted events
   over 22,680 model starts, where the plan stated none in 3,000 and none in
   6,000: with the detector's own bursts, about 0.3 wrong locks are expected
