@@ -146,9 +146,15 @@ views-trial: views
 SIGNOFF_CHECKS = CHECK_DB=$(BUILD)/final.odb CHECK_NETLIST=$(BUILD)/final.v
 BESIDE_SIGNOFF = ci-floorplan check-reset check-scan check-kits check-histogram eco1-floorplan eco1-check-reset \
   eco1-check-scan eco1-check-kits eco1-equiv eco1-lock-figures
-AFTER_SIGNOFF = clock-tree current-density eco1-clock-tree eco1-current-density eco1-views-trial
+AFTER_SIGNOFF = clock-tree current-density eco1-clock-tree eco1-current-density eco1-views-trial rtl-alone
 SIGNOFF_LEVELS = signoff eco1-signoff
-.PHONY: eco1-views eco1-views-trial
+.PHONY: eco1-views eco1-views-trial rtl-alone
+
+# sign-off's RTL comparison of 1.0 alone on the same build
+# With both levels' sign-off and the own checks side by side, its search for merged registers can run out of its
+# fixed time and drop every pairing, so it stands in while that is listed in signoff/pending.
+rtl-alone:
+	signoff run signoff/sqa.toml --only rtl -j 4 --out build/signoff/rtl
 
 eco1-views: $(ECO)/final.gds
 	$(MAKE) views VIEWS_BUILD=$(ECO)
