@@ -179,12 +179,35 @@ them, placement estimates where said.
 Sign-off
 ~~~~~~~~
 
-The sign-off runs at ``sqa`` and ``sqa_eco1`` began at about 11:58 beside
-the own checks, and were still running at 14:05. Every check finished by
-then had passed. Every own check that runs beside sign-off passed:
+The sign-off runs at ``sqa`` and ``sqa_eco1`` began at about 11:51 beside
+the own checks. Every own check that runs beside sign-off passed:
 floorplan and scan targets of 1.0 and of the ECO, scan shift, four-state
 reset and sky130 against IHP (1,106 results bit for bit equal) on both
 layouts, the histogram's unit bench, the ECO's cone equivalence (15,181
 endpoints: 8,381 equal by structure, 6,800 proved by SAT, 0 not proved) and
 the lock figures (2 wrong locks of 22,680 starts, 1 right lock lost of
 22,232).
+
+``sqa`` (1.0's database of this run) ended, after 8,997 s::
+
+   SIGNOFF FAIL sqa (not signed off): 29 passed; failed: rtl; not applicable: frozen, rebuilt, levels, faults
+   figures: ... cell_area_um2=8.9053e+05 wire_length_um=2.9676e+06 power_mw=86.217 ... setup_slack_ns=0.27236 hold_slack_ns=0.069635
+
+Its ``record`` check found all 16 figures of ``runs/signoff.csv`` equal
+(record 021). The RTL comparison failed as in record 010: 1,024 of 6,566
+registers and the alignment buffer's ``A_DIN[14]`` and ``A_DIN[15]`` read as
+differing, with 54 merged RTL registers and the reversal store's
+``forward_bits[0:1]`` without partners. Its three readings of the RTL were
+written at 11:55, 12:05 and 14:00, and the check ended at 14:11, where the
+whole check alone takes 434 s: its fixed-time search for merged registers
+ran out under the load of two sign-off runs and the own checks side by side. The same check, run alone on the same build
+folder from 14:19 (``signoff run signoff/sqa.toml --only rtl -j 4 --out
+build/signoff/rtl``, as ``make rtl-alone`` now runs it), passed::
+
+   PASS  rtl          7 of 7 items passed, 434 s
+           note: not a full proof: 16 of 21209 compare points rest on 20000 random cycles
+
+98ad66d lists the check again as a fault of the command in
+``signoff/pending`` and adds that stand-in to ``make signoff``.
+
+SQA-ECO1-SIGNOFF
