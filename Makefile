@@ -146,15 +146,19 @@ views-trial: views
 SIGNOFF_CHECKS = CHECK_DB=$(BUILD)/final.odb CHECK_NETLIST=$(BUILD)/final.v
 BESIDE_SIGNOFF = ci-floorplan check-reset check-scan check-kits check-histogram eco1-floorplan eco1-check-reset \
   eco1-check-scan eco1-check-kits eco1-equiv eco1-lock-figures
-AFTER_SIGNOFF = clock-tree current-density eco1-clock-tree eco1-current-density eco1-views-trial rtl-alone
+AFTER_SIGNOFF = clock-tree current-density eco1-clock-tree eco1-current-density eco1-views-trial rtl-alone eco1-rtl-alone
 SIGNOFF_LEVELS = signoff eco1-signoff
-.PHONY: eco1-views eco1-views-trial rtl-alone
+.PHONY: eco1-views eco1-views-trial rtl-alone eco1-rtl-alone
 
-# sign-off's RTL comparison of 1.0 alone on the same build
+# sign-off's RTL comparison of 1.0 alone on the same build, after the whole run
 # With both levels' sign-off and the own checks side by side, its search for merged registers can run out of its
 # fixed time and drop every pairing, so it stands in while that is listed in signoff/pending.
 rtl-alone:
 	signoff run signoff/sqa.toml --only rtl -j 4 --out build/signoff/rtl
+
+# the same for ECO 1's level, against the patched RTL
+eco1-rtl-alone:
+	signoff run signoff/sqa_eco1.toml --only rtl -j 4 --out build/signoff/eco1_rtl
 
 eco1-views: $(ECO)/final.gds
 	$(MAKE) views VIEWS_BUILD=$(ECO)
@@ -172,7 +176,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.png build/sky130/synth.v eco1 eco1-sk
 	signoff run signoff/sqa_eco1.toml -j 6 --record --out $(ECO_SIGNOFF_OUT) > $(CHECK)/outcome/eco1-signoff.log 2>&1; \
 	echo $$? > $(CHECK)/outcome/eco1-signoff; \
 	wait
-	tail -3 $(CHECK)/outcome/signoff.log $(CHECK)/outcome/eco1-signoff.log
+	tail -n 3 $(CHECK)/outcome/signoff.log $(CHECK)/outcome/eco1-signoff.log
 	for check in $(AFTER_SIGNOFF); do \
 	  $(MAKE) $$check $(SIGNOFF_CHECKS) > $(CHECK)/outcome/$$check.log 2>&1; echo $$? > $(CHECK)/outcome/$$check; \
 	done

@@ -250,8 +250,8 @@ status gives the last result of the test or run.
      - ``test=ecc_late``, case ``ecc_second`` (a newer candidate equal to the
        right one on the first word, and the order of the second-word search
        in two more runs), and the lock figures of the reference model
-     - passes on the patched RTL (record 023); the whole run of 1.1 is
-       not made
+     - passes on the patched RTL (record 023) and in sign-off's bench of
+       ``sqa_eco1`` in the whole run of record 024 (b0b17d6)
    * - DR-22
      - The 0.05% bound on the right lock lost assumes independent errors. With
        one detector error event in ten flipping two adjacent bits, the first
@@ -264,7 +264,7 @@ status gives the last result of the test or run.
        of the starts whose right candidate is missing, each judged by the 95%
        bound of its count of events.
      - ``make eco1-lock-figures`` (the specification, section Lock limits)
-     - passes (2 wrong of 22,680 and 1 lost of 22,232, record 023)
+     - passes (2 wrong of 22,680 and 1 lost of 22,232, records 023 and 024)
    * - DR-23
      - The new flops of the kept words, about 32 or more, go into one chain
        and break the balance of the ``clk`` chains (949 against 917 flops),
@@ -276,7 +276,8 @@ status gives the last result of the test or run.
        scan, pin, macro and layer checks run on the ECO's database and chain
        list, and utilization stays on 1.0's placed database.
      - ``make eco1-check-scan`` and the floorplan check on the ECO's database
-     - passes on the development layout (958 x 6 and 959, record 023)
+     - passes on the development layout (958 x 6 and 959, record 023) and
+       on the whole run's layout (record 024)
    * - DR-24
      - Leaves are clustered at 8 sinks, the kit's fanout limit, so a ninth
        sink fails the electrical check, and a new leaf buffer fails the
@@ -299,7 +300,7 @@ status gives the last result of the test or run.
        compared, and the interface gives both outcomes.
      - ``test=ecc_early``, case ``ecc_provisional`` (``COMMAND.err_stop`` and
        a late second word during a provisional lock, with the other events)
-     - passes on the patched RTL (record 023)
+     - passes on the patched RTL (records 023 and 024)
    * - DR-26
      - Two kept words need 64 bits a candidate, so the fetch count widens and
        the alignment buffer's address, which is combinational from it,
@@ -310,4 +311,5 @@ status gives the last result of the test or run.
      - Changed endpoints are found by name among registers, macro input pins
        and output ports.
      - sign-off's ``equiv`` check of ``sqa_eco1``
-     - passes on the development layout (record 023)
+     - passes on the development layout (record 023) and on the whole run's
+       layout (record 024)
