@@ -289,7 +289,8 @@ status gives the last result of the test or run.
      - sign-off's ``electrical`` and ``frozen`` checks of ``sqa_eco1``, and
        ``make eco1-clock-tree``
      - ``frozen`` and the fanout limit pass; the ``clk`` register skew
-       reads 0.314 ns at slow against 0.300 ns (record 023), open
+       reads 0.318 ns at slow against 0.300 ns (record 024; 0.314 ns in
+       record 023), open
    * - DR-25
      - A right provisional lock, then ``fe_valid`` stops and software writes
        ``COMMAND.err_stop``: 1.0 reports 32 compared bits and ECO 1 none. A

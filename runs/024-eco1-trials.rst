@@ -1,5 +1,5 @@
 ECO 1 timing trials and the whole run of 1.0 and ECO 1
-=====================================================
+======================================================
 
 This record has two parts: the trials of the ECO stages that followed record
 023, each on record 021's 1.0 database of this machine (``build/ihp``, equal
@@ -210,4 +210,124 @@ build/signoff/rtl``, as ``make rtl-alone`` now runs it), passed::
 98ad66d lists the check again as a fault of the command in
 ``signoff/pending`` and adds that stand-in to ``make signoff``.
 
-SQA-ECO1-SIGNOFF
+``sqa_eco1`` (the ECO's layout, with ``--record``) ended after 11,064 s::
+
+   SIGNOFF FAIL sqa_eco1 (not signed off): 29 passed; failed: rtl; not applicable: rebuilt, levels, faults, record
+   figures: bench_throughput_mbps=230.02 synth_cells=47543 ... cell_area_um2=9.5333e+05 wire_length_um=3.2734e+06 power_mw=88.75 period_ns=8.695 setup_slack_ns=0.028275 hold_slack_ns=0.024399 timed_endpoints=34725
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Outcome at ``sqa_eco1``
+   * - ``slack``, ``corners``, ``electrical``, ``parasitics``
+     - pass: 36 of 36, setup +0.028 ns at slow, hold +0.024 ns
+   * - ``frozen``
+     - pass, 7 of 7; the table's ``except`` lists 5,225 placement and 359
+       clock-tree changes
+   * - ``equiv``
+     - pass: the final netlist equals the patched RTL's synthesized netlist
+   * - ``bench``, ``gatesim``, ``coverage``, ``mutants``
+     - pass: 16 of 16, 24 of 24, 3 of 3, 2 of 2; one control mutant survives
+       (``lock_count`` stuck at 1 as the condition of the first-word counts
+       in ``sqa_sync_search.sv``, as in record 023)
+   * - ``drc``, ``lvs``, ``antenna``, ``routing``
+     - pass (the memories are black boxes to the deck, density not checked)
+   * - ``power``, ``ir``
+     - pass, 88.75 mW at the workload (1.0: 86.22 mW)
+   * - ``rtl``
+     - fail: 1,194 of 6,852 registers and ``A_DIN[14]``, ``A_DIN[15]``, with
+       54 merged RTL registers without partners; the readings of the RTL
+       were written at 11:56, 11:57 and 14:48 and the check ended at 14:57,
+       the same fault as at ``sqa``. Alone on the same build from 14:59
+       (``make eco1-rtl-alone`` as 9e4ce15 defines it), it passed, 7 of 7 in
+       365 s, 15 of 22,079 points on 20,000 random cycles.
+   * - every other check
+     - pass
+
+``runs/signoff.csv`` takes this run's figures of ``sqa_eco1`` (9e4ce15).
+
+Own checks after sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` then stopped on ``tail -3`` over two files ("option used in
+invalid context"), before the own checks after sign-off and the table of
+outcomes; 9e4ce15 writes ``tail -n 3``. Those checks were run by hand in the
+clone, from 14:59, with the variables that ``make signoff`` gives them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Outcome
+   * - ``clock-tree`` (1.0)
+     - pass: ``clk`` register skew 0.209 ns slow, 0.117 ns fast
+   * - ``current-density``, ``eco1-current-density``
+     - pass: worst 19.0% of the limit, Metal1, on both layouts
+   * - ``eco1-views-trial``
+     - pass: the ECO's views against its own port timing; the slow model at
+       the fast corner fails as it should
+   * - ``eco1-clock-tree``
+     - fail, listed: ``clk`` register skew 0.318 ns at slow (0.188 typ,
+       0.131 fast) against 0.300 ns; earliest
+       ``u_tentative.survivor[233]_reg`` 2.455 ns, latest
+       ``u_errors.second_word[10]_reg`` 2.773 ns, a new flop under a new
+       branch buffer
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (this run, level ``sqa``)
+     - ECO 1 (this run, level ``sqa_eco1``)
+   * - Setup at slow, sign-off
+     - +0.272 ns
+     - +0.028 ns
+   * - Hold, sign-off
+     - +0.070 ns
+     - +0.024 ns
+   * - Synthesized cells
+     - 44,231
+     - 47,543
+   * - Cells without fill
+     - 53,566
+     - 58,343
+   * - Cell area
+     - 890,529 um2
+     - 953,326 um2
+   * - Wire length
+     - 2,967,590 um
+     - 3,273,420 um
+   * - Power at the workload
+     - 86.22 mW
+     - 88.75 mW
+   * - ``clk`` register skew at slow (own check)
+     - 0.209 ns
+     - 0.318 ns
+   * - Timed endpoints
+     - 33,265
+     - 34,725
+
+The ECO added 10,049 cells (10,001 up to the route stage, 48 antenna
+diodes), removed 5,225, resized 106 of 1.0's in place and moved none; it
+changed 11,635 nets, and the router rewired 650 other nets and 24 more for
+antennas.
+
+Unchecked
+~~~~~~~~~
+
+* ``signoff run signoff/sqa_eco1.toml --release`` did not run: sign-off of
+  both levels ended after 14:57, too late in this session for another run of
+  over an hour.
+* The RTL comparison is not passed inside the whole run at either level;
+  its stand-in passed alone on the same build.
+* This run is two runs of ``make signoff`` in one build folder (b0b17d6,
+  then 3851d88), and its own checks after sign-off ran by hand.
+* The ECO's hand-off views were built (``make eco1-views``) and passed their
+  trial; no chip has read them.
+* The survivor mutant is reasoned to be unobservable (the first-word counts
+  are read only in the cycle after ``lock_count``) but not proved.
+* The ``clk`` skew target is missed at slow (above).

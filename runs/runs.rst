@@ -232,3 +232,12 @@ corner, mode ``func``. Area is the standard-cell area.
      - 0
      - 0
      - 947,676
+   * - 024-eco1-trials
+     - b0b17d6 (1.0 and the ECO to GDS), views and sign-off at 3851d88
+     - whole make signoff from a clean clone: SIGNOFF FAIL at sqa_eco1 and at sqa, 29 passed each, the RTL comparison out of its fixed time (passes alone); own checks pass but the ECO's clk skew (0.318 ns)
+     - +0.028 (sign-off)
+     - 0
+     - +0.024 (fast)
+     - 0
+     - 0
+     - 953,326

@@ -24,16 +24,23 @@ includes the same locked limits. What 1.1 changes is stated in the
 specification (section Frame sync and lock), the interface and the
 integration notes. The picture above is release 1.1's.
 
-Release 1.1 is not yet signed off. The whole `make signoff` of record 024
-built 1.0 and the ECO from a clean clone of b0b17d6 to GDS, with 1.0's
-released netlist again, and with setup met on the ECO's layout (+0.028 ns
-at slow on sign-off's parasitics after the antenna stage). It stopped before
-the ECO's views on a Makefile rule (fixed in 3851d88) and went on in the
-same build folder at 3851d88. Its sign-off runs at `sqa` and `sqa_eco1`
-were still running when this was written; the checks finished by then had
-all passed (at `sqa_eco1`: lock, design, size, structure, antenna, equiv,
-crossings, frozen, lvs, parasitics, electrical, slack 36 of 36, corners,
-placement, grid, routing), as had every own check that runs beside them.
+Release 1.1 is not signed off and not cut. The whole `make signoff` of
+record 024 built 1.0 and the ECO from a clean clone of b0b17d6 to GDS,
+with 1.0's released netlist again, and went on at 3851d88 in the same build
+folder after a Makefile rule had stopped it before the ECO's views. Its
+sign-off of `sqa_eco1` passed 29 checks, setup at +0.028 ns and hold at
++0.024 ns among them, and failed one: the RTL comparison, whose fixed-time
+search for merged registers ran out with both levels' sign-off side by side.
+Sign-off of `sqa` failed the same way on 1.0's released netlist, with every
+figure equal to record 021. That is a fault of the command, listed in
+signoff/pending with the comparison run alone as its stand-in: alone on the
+same build it passed at `sqa` (7 of 7) and at `sqa_eco1` (7 of 7). The own checks
+beside sign-off passed; those after it ran by hand, since an obsolete
+`tail -3` stopped the run before them (fixed in 9e4ce15): the clock trees of 1.0, the views trial of the ECO's
+views and both current-density checks passed, and the ECO's `clk` register
+skew read 0.318 ns at slow against the project's 0.300 ns target, listed in
+signoff/pending.
+`signoff run signoff/sqa_eco1.toml --release` has not run.
 
 Release 1.0 is signed off. The whole `make signoff` of commit 6570152 from a
 clean clone ended in SIGNOFF PASS at level `sqa`, with every check of the
@@ -45,18 +52,30 @@ same netlist and figures. Its picture is `runs/021-final.png`.
 
 ## Release 1.1 targets and results
 
-Figures come from the whole run of record 024 (the layout of b0b17d6),
-against release 1.0's of record 021.
+Figures come from the whole run of record 024 (the layout of b0b17d6,
+sign-off at 3851d88), against release 1.0's of record 021. At level `sqa`
+the same run gave every figure of record 021 again.
 
 | Item | Target | 1.0 (record 021) | 1.1 (record 024) |
 |---|---|---|---|
-| Setup at the slow corner, sign-off's parasitics | no negative slack at 8.695 ns | +0.272 ns | +0.028 ns (ECO's antenna stage) |
-| Hold, fast corner | no violation | +0.070 ns | +0.024 ns (ECO's antenna stage) |
+| Setup at the slow corner with OCV | no negative slack at 8.695 ns | +0.272 ns | +0.028 ns |
+| Hold, all corners | no violation | +0.070 ns | +0.024 ns |
 | Wrong lock, right candidate missing (model, bit error rate 1.1e-3) | at most 0.1% | 1,389 of 22,680 starts (6.1%) | 2 of 22,680 (0.009%, 95% bound 0.028%) |
 | Right lock lost against 1.0's rule (model) | at most 0.05% | | 1 of 22,232 (0.004%, 95% bound 0.021%) |
+| Synthesized cells | | 44,231 | 47,543 |
 | Cells without fill | | 53,566 | 58,343 |
-| Cells added, removed, resized, moved | | | 10,049 added (10,001 by the route stage, 48 diodes), 5,225 removed, 106 of 1.0 resized in place, 0 moved |
+| Cell area | | 890,529 um2 | 953,326 um2 |
+| Wire length | | 2,967,590 um | 3,273,420 um |
+| Power at the workload | | 86.2 mW | 88.7 mW |
+| Cells added, removed, resized, moved by the ECO | unchanged cells not moved | | 10,049 added (48 of them antenna diodes), 5,225 removed, 106 of 1.0 resized in place, 0 moved |
+| Nets routed by the ECO | | | 11,635 changed nets, 650 other nets rewired by the router, 24 more for antennas |
+| Frozen ports, pins, outline, placement and clock tree | kept, except the listed changes | | pass (5,225 placement and 359 clock-tree changes listed) |
 | Scan chains | `clk` chains within one flop | 916 and 917 | 958 x 6 and 959 |
+| `clk` register skew (project target) | 0.300 ns | 0.209 ns slow | 0.318 ns slow (missed, listed), 0.188 typ, 0.131 fast |
+| Equivalence, gate-level runs, bench | pass | pass, 24 of 24, 12 runs | pass, 24 of 24, 12 runs with the new cases |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | pass, one control survivor (`lock_count` stuck at 1 as the condition of the first-word counts) |
+| RTL against the final netlist | equal | equal | equal when run alone; fails inside the whole run (tool fault above) |
+| DRC, LVS, antennas | clean | clean | clean |
 | Own checks beside sign-off | pass | pass | pass: floorplan and scan targets, scan shift, four-state reset, sky130 against IHP (1,106 results equal), cone equivalence (15,181 endpoints), lock figures |
 
 ## Release 1.0 targets and results
@@ -114,15 +133,22 @@ record 024.
 
 Open:
 
-* Release 1.1 is not signed off until the sign-off runs of record 024 end,
-  and `signoff run signoff/sqa_eco1.toml --release` has not run.
-* The ECO's `clk` register skew read about 0.31 ns at slow against the
-  project's 0.300 ns target in the development runs (record 024, trials);
-  the own check of the whole run's layout runs after sign-off. It is listed
-  in signoff/pending.
+* Release 1.1 is not signed off: both levels' sign-off failed only the RTL
+  comparison in the whole run of record 024 (a fault of the command, listed
+  in signoff/pending; the comparison passes alone). The next whole run should
+  run the two levels' sign-off one after the other, so that the comparison
+  keeps its time, and then `signoff --release` for `sqa_eco1`.
 * The whole run of record 024 is two runs in one build folder, of b0b17d6
-  and of 3851d88, which differ only in a Makefile line; a single
-  uninterrupted `make signoff` of one commit is still to be made.
+  and 3851d88, which differ only in a Makefile line, and its own checks
+  after sign-off ran by hand; a single uninterrupted `make signoff` of one
+  commit is still to be made.
+* ECO 1's setup margin is small: +0.028 ns at slow. The trials before the RTL
+  change of b0b17d6 missed by about 0.10 ns at the alignment buffer's address.
+* ECO 1's `clk` register skew reads 0.318 ns at slow against the project's
+  0.300 ns target (record 024): the new flops under the ECO's new branch
+  buffers arrive last. Buffer copies of 1.0's branch buffers made 1.0's
+  registers late instead, and smaller or regrouped branches were no better
+  on estimates (record 024, trials). The row stays in signoff/pending.
 * Release 1.0, the one signed off, locks a wrong sync in the starts whose
   right candidate is missing: about 4% in its specification, 6.1% of
   22,680 starts in the lock-figure run of the patched model, which applies
@@ -192,6 +218,11 @@ under `$PDK_ROOT`, OpenROAD-flow-scripts' IHP SG13G2 platform under
 stages read too), and the `signoff` command, which is the project's
 sign-off.
 Only a run of `signoff` that ends in SIGNOFF PASS signs the design off.
+Its RTL comparison is listed in signoff/pending as a fault of the command
+at both levels: its search for registers that synthesis merged has a fixed
+time, which a whole run's load can use up, and it then drops every pairing.
+`make signoff` runs the comparison alone after the whole run as the
+stand-in (`make rtl-alone`, `make eco1-rtl-alone`).
 
 ## Commands
 
