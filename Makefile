@@ -140,7 +140,8 @@ views-trial: views
 # sign-off: 1.0 and ECO 1 from their sources to GDS, the sky130 references, the signoff command at both levels, the
 # ECO's hand-off views and the own checks of both layouts
 # The checks that read none of sign-off's results run beside it, and the clock trees, current density and the
-# views trial after it. Every check runs whatever the others give. 1.0's sign-off compares its figures with the
+# views trial after it. The two levels' sign-off runs go one after the other: side by side, in record 024, the RTL
+# comparison of each ran out of its fixed time. Every check runs whatever the others give. 1.0's sign-off compares its figures with the
 # record, and the ECO's renews its own. The target fails when a sign-off run fails (an OPEN verdict, with every miss
 # listed, is not a failure) or when an own check fails whose name is not listed in signoff/pending.
 SIGNOFF_CHECKS = CHECK_DB=$(BUILD)/final.odb CHECK_NETLIST=$(BUILD)/final.v
@@ -171,12 +172,12 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.png build/sky130/synth.v eco1 eco1-sk
 	for check in $(BESIDE_SIGNOFF); do \
 	  { $(MAKE) $$check $(SIGNOFF_CHECKS) > $(CHECK)/outcome/$$check.log 2>&1; echo $$? > $(CHECK)/outcome/$$check; } & \
 	done; \
-	{ signoff run signoff/sqa.toml -j 6 --out $(SIGNOFF_OUT) > $(CHECK)/outcome/signoff.log 2>&1; \
-	  echo $$? > $(CHECK)/outcome/signoff; } & \
-	signoff run signoff/sqa_eco1.toml -j 6 --record --out $(ECO_SIGNOFF_OUT) > $(CHECK)/outcome/eco1-signoff.log 2>&1; \
+	signoff run signoff/sqa.toml -j 8 --out $(SIGNOFF_OUT) > $(CHECK)/outcome/signoff.log 2>&1; \
+	echo $$? > $(CHECK)/outcome/signoff; \
+	signoff run signoff/sqa_eco1.toml -j 8 --record --out $(ECO_SIGNOFF_OUT) > $(CHECK)/outcome/eco1-signoff.log 2>&1; \
 	echo $$? > $(CHECK)/outcome/eco1-signoff; \
 	wait
-	tail -n 3 $(CHECK)/outcome/signoff.log $(CHECK)/outcome/eco1-signoff.log
+	-tail -n 3 $(CHECK)/outcome/signoff.log $(CHECK)/outcome/eco1-signoff.log
 	for check in $(AFTER_SIGNOFF); do \
 	  $(MAKE) $$check $(SIGNOFF_CHECKS) > $(CHECK)/outcome/$$check.log 2>&1; echo $$? > $(CHECK)/outcome/$$check; \
 	done
