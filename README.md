@@ -236,8 +236,9 @@ stand-in (`make rtl-alone`, `make eco1-rtl-alone`).
 | `make finish` | fill, GDS and the layout picture |
 | `make views` | hand-off views: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC |
 | `make views-trial` | reads the views as a chip would and compares them with the block's own timing |
-| `make signoff` | 1.0 and ECO 1 from their sources to GDS, the sky130 references, the ECO's views, `signoff run` at both levels and the own checks of both layouts, with a table of outcomes |
+| `make signoff` | 1.0 and ECO 1 from their sources to GDS, the sky130 references, the ECO's views, `signoff run` at both levels one after the other and the own checks of both layouts, with a table of outcomes |
 | `make checks` | the project's own checks |
+| `make rtl-alone`, `make eco1-rtl-alone` | sign-off's RTL comparison alone at `sqa` and `sqa_eco1`, the stand-in for its listed fault |
 | `make check-histogram` | the histogram's unit bench for bin saturation, and its bad-input build |
 | `make cases` | regenerates tests/cases/ from the model |
 | `make sky130` | sky130 reference synthesis |
