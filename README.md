@@ -128,8 +128,8 @@ ECO stage and the hand-off views driven by `make`, sign-off of release 1.0
 (records 020 and 021), and the project's own checks. For ECO 1: the RTL,
 model, case and bench patches, the lock figures, the documents, the design
 review rows DR-21 to DR-26, the ECO's stages from the cone replacement to
-GDS driven by `make eco1`, and sign-off of `sqa_eco1` in the whole run of
-record 024.
+GDS driven by `make eco1`, and ECO 1's setup and hold on sign-off's
+parasitics (record 024).
 
 Open:
 
