@@ -153,13 +153,19 @@ SIGNOFF_LEVELS = signoff eco1-signoff
 
 # sign-off's RTL comparison of 1.0 alone on the same build, after the whole run
 # With both levels' sign-off and the own checks side by side, its search for merged registers can run out of its
-# fixed time and drop every pairing, so it stands in while that is listed in signoff/pending.
+# fixed time and drop every pairing, so it stands in while that is listed in signoff/pending. The run itself ends
+# OPEN under that row whatever the comparison finds, so the target judges the check's own status in its report.
+check_status_bad = python3 scripts/check_status.py tests/cases/check_status_open.json rtl | grep -q "^CHECK STATUS FAIL: 1 of 1 not passed"
 rtl-alone:
 	signoff run signoff/sqa.toml --only rtl -j 4 --out build/signoff/rtl
+	python3 scripts/check_status.py build/signoff/rtl/report.json rtl
+	$(check_status_bad)
 
 # the same for ECO 1's level, against the patched RTL
 eco1-rtl-alone:
 	signoff run signoff/sqa_eco1.toml --only rtl -j 4 --out build/signoff/eco1_rtl
+	python3 scripts/check_status.py build/signoff/eco1_rtl/report.json rtl
+	$(check_status_bad)
 
 eco1-views: $(ECO)/final.gds
 	$(MAKE) views VIEWS_BUILD=$(ECO)
