@@ -377,10 +377,10 @@ Edge class c is 7 * polarity + (run length - 2), with polarity 0 for rising
      - the amplitude histogram clear pass is running
    * - 3
      - ``edge_dumping``
-     - an edge histogram dump is pending or running
+     - an edge histogram dump is pending or running, until the dump ends
    * - 4
      - ``amp_dumping``
-     - an amplitude histogram dump is pending or running
+     - an amplitude histogram dump is pending or running, until the dump ends
    * - 5
      - ``err_armed``
      - the error counter is armed
@@ -536,9 +536,9 @@ been read.
    * - ``*_hist_dump`` while the unit is clearing
      - the dump starts after the clear pass
    * - ``*_hist_clear`` while the unit is dumping
-     - the clear starts after the dump has sent its last bin
+     - the clear starts when the dump has ended
    * - ``*_hist_clear`` and ``*_hist_dump`` of one unit in the same write
-     - the dump goes first and the clear follows its last bin
+     - the dump goes first and the clear follows when the dump has ended
    * - ``*_hist_clear`` while that unit's clear pass runs
      - the pass restarts from bin 0 and the dropped count is cleared again
    * - an update offered in the cycle in which a clear takes effect

@@ -755,13 +755,16 @@ updates offered in the first 511 cycles after the domain leaves reset, which
 are steps 0 to 510 when ``fe_valid`` is high from the release on. The pass
 that follows a clear command drops the updates of the 512 cycles after the
 cycle in which the clear takes effect, and the update of that cycle counts
-nowhere. A dump freezes the unit's updates, lets the pipeline drain, and reads
-every bin in address order onto the results stream. Updates that arrive while
-the unit is frozen, dumping or clearing are counted as dropped
-(``HIST_DROPPED``), so the bin totals plus the dropped updates equal the
-updates offered since the last clear, as long as no bin has saturated. A dump
-that is requested during a clear pass starts after it. A clear that is
-requested during a dump starts after the dump.
+nowhere. A dump freezes the unit's updates from the cycle after the one in
+which its command takes effect, lets the pipeline drain, and reads every bin
+in address order onto the results stream. An update offered in the cycle in
+which the command takes effect is still counted in its bin. A dump ends when
+its last bin has passed to the results stream, up to two bins before that bin
+is sent. Updates that arrive while the unit is frozen, dumping or clearing are
+counted as dropped (``HIST_DROPPED``), so the bin totals plus the dropped
+updates equal the updates offered since the last clear, as long as no bin has
+saturated. A dump that is requested during a clear pass starts after it. A
+clear that is requested during a dump starts when the dump has ended.
 
 Results stream
 ~~~~~~~~~~~~~~
