@@ -544,7 +544,9 @@ been read.
    * - an update offered in the cycle in which a clear takes effect
      - counted neither in a bin nor as dropped
    * - both dumps pending
-     - the edge histogram dumps first
+     - the edge histogram dumps first if both are pending when the stream is
+       free. Otherwise the dump that took the stream first goes first, also
+       while it waits for its unit's clear pass
    * - ``*_hist_dump`` while a dump of that unit is pending or running
      - ignored
    * - an update offered while its unit is frozen, dumping or clearing

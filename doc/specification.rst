@@ -771,8 +771,10 @@ Results stream
 
 A dump sends one header word and then the 512 bins in address order on
 ``res_data``. The headers and the handshake are given in the *Signal quality
-analyzer interface*, section Streams. When both units have a dump pending, the
-edge histogram goes first. A skid buffer at the bank keeps the reads going
+analyzer interface*, section Streams. The stream serves one dump at a time. A
+pending dump takes it as soon as it is free, the edge histogram's when both
+are pending at that moment, and keeps it while its unit finishes a clear pass
+that the dump waits for. A skid buffer at the bank keeps the reads going
 under backpressure.
 
 Capture pass-through
