@@ -456,9 +456,9 @@ The ECC decoder must wait on ``ecc_ready`` for any number of cycles.
 ``ecc_ready`` is low while the detected words that the next corrected word
 needs are not yet written and read, while the lock compares candidates and
 while the previous word is compared. It can also drop in a cycle in which a
-buffer write takes the single port. The comparison handles four bits a cycle,
-so the port takes at most one word in eight cycles, twice the rate at which
-the detector delivers bits with ``fe_valid`` held high.
+buffer write takes the single port. With words waiting and their detected
+words written, the port takes one word in ten cycles, 1.6 times the rate at
+which the detector delivers bits with ``fe_valid`` held high.
 
 A word accepted later than the window sets ``STATUS.err_overflow`` and stops
 the count. Software then writes ``COMMAND.err_start`` again and the ECC
