@@ -580,11 +580,13 @@ been read.
      - carried out normally
    * - an APB access during or in the first cycle after ``presetn``
      - the bridge is in reset and ``pready`` stays low until ``presetn`` has
-       been released and synchronized. An access that began during
-       ``presetn`` is then carried out. A transfer that was waiting when
-       ``presetn`` arrived ends with ``pslverr`` if its master still waits
-       after the release. The first access after that is carried out
-       normally
+       been released and synchronized. An access whose setup phase ends at
+       the third ``pclk`` edge after ``presetn`` falls or later is then
+       carried out. A transfer that was waiting when ``presetn`` arrived ends
+       with ``pslverr`` if its master still waits after the release, and so
+       does an access whose setup phase ended at the first or second edge,
+       which the bridge takes before it enters reset. The first access after
+       that is carried out normally
    * - ``ecc_valid`` or ``res_ready`` while ``rst_n`` is asserted
      - ``ecc_ready`` and ``res_valid`` are 0, nothing is transferred
    * - a corrected word in the first cycle after ``rst_n`` is released
