@@ -266,7 +266,8 @@ are sign-extended on read. Bits not listed read 0.
      - ``SNAP_CYCLES``
      - RO
      - 0
-     - ``clk`` cycles since reset at the last snapshot
+     - ``clk`` cycles before the snapshot's cycle, counted from the first
+       cycle after the ``clk`` domain leaves reset
    * - 0x01C
      - ``SNAP_STEPS``
      - RO
@@ -383,11 +384,14 @@ Edge class c is 7 * polarity + (run length - 2), with polarity 0 for rising
      - an amplitude histogram dump is pending or running, until the dump ends
    * - 5
      - ``err_armed``
-     - the error counter is armed
+     - the error counter is armed. Set by ``err_start``, cleared by
+       ``err_stop`` and a ``clk`` reset, and stays 1 when an overflow or a
+       failed lock stops the count
    * - 6
      - ``err_locked``
      - the error counter's lock on a frame sync stands, confirmed on the
-       second corrected word
+       second corrected word. Cleared only by ``err_start`` and a ``clk``
+       reset, so it stays 1 after ``err_stop``
    * - 7
      - ``err_overflow``
      - sticky, a corrected word came too late
@@ -421,6 +425,9 @@ first, as the specification defines in section Frame sync and lock.
 
 ``CTRL``
 ~~~~~~~~
+
+A write takes effect in the cycle in which it reaches the ``clk`` domain, as a
+``COMMAND`` action does.
 
 .. list-table::
    :header-rows: 1
@@ -540,7 +547,9 @@ been read.
    * - ``*_hist_clear`` and ``*_hist_dump`` of one unit in the same write
      - the dump goes first and the clear follows when the dump has ended
    * - ``*_hist_clear`` while that unit's clear pass runs
-     - the pass restarts from bin 0 and the dropped count is cleared again
+     - the pass restarts from bin 0 and the dropped count is cleared again,
+       also when a dump of the unit waits for the pass, which then follows
+       the restarted pass
    * - an update offered in the cycle in which a clear takes effect
      - counted neither in a bin nor as dropped
    * - both dumps pending
