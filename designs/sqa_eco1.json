@@ -61,7 +61,8 @@
       "build/eco1/src/tb/sqa_tb_results.sv",
       "build/eco1/src/tb/sqa_tb_samples.sv",
       "build/eco1/src/tb/sqa_tb_hist_clear.sv",
-      "build/eco1/src/tb/sqa_tb_reset_width.sv"
+      "build/eco1/src/tb/sqa_tb_reset_width.sv",
+      "build/eco1/src/tb/sqa_tb_reset_sweep.sv"
     ],
     "inc": [],
     "data": [

@@ -204,16 +204,19 @@ APB transfers
 -------------
 
 The bridge follows the APB protocol with wait states. A transfer is captured
-in its setup phase, crosses to the ``clk`` domain, and completes with
-``pready`` when the answer has crossed back, typically 6 to 10 ``pclk``
-cycles later. ``prdata`` is 0 on writes and on every transfer that ends with
-``pslverr``.
+in its setup phase and crosses to the ``clk`` domain. The bridge takes the
+answer when it has crossed back and completes the transfer with ``pready``
+three ``pclk`` cycles later, typically 9 to 13 ``pclk`` cycles after the
+setup phase. ``prdata`` is 0 on writes and on every transfer that ends with
+``pslverr``. In the last wait states ``prdata`` can already show the read
+data.
 
 ``pslverr`` is 1, and a write has no effect, when:
 
 * the ``clk`` domain is in reset or the clear pass that follows a reset is
   running (the core-ready flag is 0),
-* the transfer was waiting when either reset arrived,
+* the transfer was waiting when either reset arrived, as the specification,
+  section Clock-domain crossings, defines it for ``rst_n``,
 * the address is not in the register map.
 
 A write to a read-only register is ignored without an error.

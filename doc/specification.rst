@@ -126,6 +126,18 @@ effect in the ``clk`` domain, depending on whether the request crossed before
 the reset. Each crossing path is bounded by ``set_max_delay
 -ignore_clock_latency`` of one ``clk`` period with its hold check cut.
 
+The ``pclk`` side takes the answer into ``prdata`` and an error flag of its
+own, and raises ``pready`` three ``pclk`` cycles later. A core reset that
+reached the ``clk`` domain by the time the answer was taken can have cleared
+the response or undone a write. It has cleared the synchronized core-ready
+flag within those three cycles, a metastable first stage included, and the
+transfer then ends with ``pslverr`` and ``prdata`` 0. Because ``rst_n``
+also reaches the bridge through its own reset synchronizer, a transfer counts
+as waiting for ``rst_n`` until the ``pclk`` edge two cycles ahead of the one
+that raises ``pready``. An ``rst_n`` that falls after that edge can let the
+transfer end without ``pslverr``, with the read data as it was before the
+reset and a write that the reset then undoes.
+
 ``rst_n`` and ``presetn`` must each stay low for at least 40 ns, two ``pclk``
 periods, so that the synchronizers of both domains see every reset. The
 ``pclk`` side then holds its toggle at 0 at most about 40 ns after

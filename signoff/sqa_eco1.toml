@@ -78,5 +78,5 @@ reason = "request held stable from the request toggle until the acknowledge retu
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.response_data[*]_reg", "u_regs.response_error_reg"]
-to = ["u_apb.prdata[*]_reg", "u_apb.pslverr_reg"]
-reason = "response held stable from before the acknowledge toggle until the next request; captured when the synchronized acknowledge changes"
+to = ["u_apb.prdata[*]_reg", "u_apb.captured_error_reg"]
+reason = "response held stable from before the acknowledge toggle until the next request; captured when the synchronized acknowledge changes, and completed three pclk cycles later only if the synchronized core-ready flag is still 1"

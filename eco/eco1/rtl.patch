@@ -1,6 +1,58 @@
+diff -ruN a/rtl/sqa_apb.sv b/rtl/sqa_apb.sv
+--- a/rtl/sqa_apb.sv	2026-12-22 02:18:11.589865747 +0000
++++ b/rtl/sqa_apb.sv	2026-12-22 02:18:11.608495695 +0000
+@@ -32,6 +32,8 @@
+   logic cut_off;
+   logic start;
+   logic answered;
++  logic [1:0] settle_count;
++  logic captured_error;
+ 
+   // either reset returns the handshake to 0
+   assign handshake_reset_n = presetn_sync && core_reset_n_pclk;
+@@ -102,10 +104,15 @@
+ 
+   // completion
+   // A reset of the core clears the ready flag and the toggles together, so a
+-  // waiting transfer sees the flag fall and ends with an error.
++  // waiting transfer sees the flag fall and ends with an error. The answer is
++  // taken three pclk cycles before pready, because a core reset that reached
++  // the clk domain before it was taken may have cleared the response or undone
++  // a write, and needs up to three edges to clear the synchronized flag.
+   always_ff @(posedge pclk or negedge presetn_sync) begin
+     if (!presetn_sync) begin
+       waiting <= 1'b0;
++      settle_count <= '0;
++      captured_error <= 1'b0;
+       pready <= 1'b0;
+       pslverr <= 1'b0;
+       prdata <= '0;
+@@ -117,13 +124,20 @@
+       waiting <= 1'b1;
+     end else if (waiting && !core_ready_sync) begin
+       waiting <= 1'b0;
++      settle_count <= '0;
+       pready <= 1'b1;
+       pslverr <= 1'b1;
+       prdata <= '0;
+-    end else if (waiting && answered) begin
++    end else if (waiting && settle_count == 2'd3) begin
+       waiting <= 1'b0;
++      settle_count <= '0;
+       pready <= 1'b1;
+-      pslverr <= response_error;
++      pslverr <= captured_error;
++    end else if (waiting && settle_count != 2'd0) begin
++      settle_count <= settle_count + 2'd1;
++    end else if (waiting && answered) begin
++      settle_count <= 2'd1;
++      captured_error <= response_error;
+       prdata <= (request_write || response_error) ? 32'd0 : response_data;
+     end else begin
+       pready <= 1'b0;
 diff -ruN a/rtl/sqa_errors.sv b/rtl/sqa_errors.sv
---- a/rtl/sqa_errors.sv	2026-12-21 08:35:06.258763412 +0000
-+++ b/rtl/sqa_errors.sv	2026-12-21 08:35:06.268871745 +0000
+--- a/rtl/sqa_errors.sv	2026-12-22 02:18:11.590495323 +0000
++++ b/rtl/sqa_errors.sv	2026-12-22 02:18:11.608357594 +0000
 @@ -32,21 +32,24 @@
  
    logic        fetch_request;
@@ -241,8 +293,8 @@ diff -ruN a/rtl/sqa_errors.sv b/rtl/sqa_errors.sv
        ready_next = words_ready || late_now || lost_needed;
      end
 diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
---- a/rtl/sqa_sync_search.sv	2026-12-21 08:35:06.258849421 +0000
-+++ b/rtl/sqa_sync_search.sv	2026-12-21 08:35:13.912628690 +0000
+--- a/rtl/sqa_sync_search.sv	2026-12-22 02:18:11.590904667 +0000
++++ b/rtl/sqa_sync_search.sv	2026-12-22 02:18:11.608426952 +0000
 @@ -9,10 +9,10 @@
    input  logic        buffer_write,
    output logic        fetch_request,
@@ -286,7 +338,19 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
    localparam logic [10:0] LOCK_WAIT_LAST = 11'd2047;
  
    logic        step_clk;
-@@ -55,31 +61,34 @@
+@@ -48,6 +54,11 @@
+   logic        sync_bit;
+   logic        sync_found;
+   logic [13:0] sync_position;
++  logic        sync_hold;
++  logic        sync_held;
++  logic [13:0] held_position;
++  logic        sync_store;
++  logic [13:0] store_position;
+ 
+   logic [9:0]  words_done;
+   logic [2:0]  allocate_slot;
+@@ -55,31 +66,34 @@
    logic [9:0]  slot_word       [SLOTS];
    logic [3:0]  slot_offset     [SLOTS];
    logic        slot_generation [SLOTS];
@@ -328,7 +392,14 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
    logic        lock_waiting;
    logic        lock_counted;
    logic        lock_selected;
-@@ -97,6 +106,11 @@
+@@ -94,9 +108,18 @@
+   logic        fresh_any;
+   logic [10:0] wait_steps;
+   logic        wait_over;
++  logic        window_closing;
++  logic        window_shut;
++  logic        second_late;
++  logic        fresh_left;
    logic [2:0]  winner;
    logic [8:0]  winner_key;
    logic        winner_valid;
@@ -340,7 +411,32 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
  
    function automatic logic in_range(input logic [9:0] value, input logic [9:0] low, input logic [9:0] high);
      return value >= low && value <= high;
-@@ -165,13 +179,18 @@
+@@ -160,20 +183,45 @@
+   assign sync_found = step && forward_valid && sync_seen;
+   assign sync_position = {pair_count, sync_bit} - 14'd18;
+ 
++  // A sync found while a lock word is counted or its result selected enters
++  // the store once the lock is decided, so that a candidate compared while it
++  // was stored keeps its bits and position until then. Syncs are at least four
++  // steps apart, so at most one is held.
++  assign sync_hold = lock_count || lock_counted;
++  assign sync_store = (sync_found || sync_held) && !sync_hold;
++  assign store_position = sync_held ? held_position : sync_position;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      sync_held <= 1'b0;
++      held_position <= 14'd0;
++    end else if (sync_found && sync_hold) begin
++      sync_held <= 1'b1;
++      held_position <= sync_position;
++    end else if (!sync_hold) begin
++      sync_held <= 1'b0;
++    end
++  end
++
+   // A word counts as written in the step that writes it, so the first
+   // corrected word can be accepted with lateness 0.
    assign words_done = pair_count[12:3] + {9'd0, buffer_write};
  
    // slot status
@@ -360,9 +456,12 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
 -      slot_eligible[s] = slot_valid[s] && (slot_stale[s] || in_range(slot_age[s], {8'd0, slot_needed[s]}, 10'd1015));
 +      slot_eligible[s] = slot_valid[s] && (slot_stale[s] || in_range(slot_age[s], {7'd0, slot_needed[s]}, 10'd1015));
        slot_fetch[s] = slot_valid[s] && !slot_stale[s] && slot_issued[s] != slot_needed[s] && in_range(fetch_age[s], 10'd1, 10'd512);
-       slot_replaced[s] = sync_found && allocate_slot == s[2:0];
+-      slot_replaced[s] = sync_found && allocate_slot == s[2:0];
++      slot_replaced[s] = sync_store && allocate_slot == s[2:0];
        slot_fresh[s] = slot_eligible[s] && !slot_tried[s] && !slot_replaced[s];
-@@ -190,24 +209,25 @@
+     end
+   end
+@@ -190,28 +238,29 @@
      end
    end
  
@@ -396,7 +495,12 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        allocate_slot <= 3'd0;
-@@ -224,10 +244,10 @@
+-    end else if (sync_found) begin
++    end else if (sync_store) begin
+       allocate_slot <= allocate_slot == 3'd4 ? 3'd0 : allocate_slot + 3'd1;
+     end
+   end
+@@ -224,31 +273,31 @@
          slot_word[s] <= 10'd0;
          slot_offset[s] <= 4'd0;
          slot_generation[s] <= 1'b0;
@@ -410,9 +514,13 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
          slot_tail[s] <= 16'd0;
        end
      end else begin
-@@ -237,18 +257,18 @@
-           slot_word[s] <= sync_position[13:4];
-           slot_offset[s] <= sync_position[3:0];
+       for (int s = 0; s < SLOTS; s++) begin
+         if (slot_replaced[s]) begin
+           slot_valid[s] <= 1'b1;
+-          slot_word[s] <= sync_position[13:4];
+-          slot_offset[s] <= sync_position[3:0];
++          slot_word[s] <= store_position[13:4];
++          slot_offset[s] <= store_position[3:0];
            slot_generation[s] <= !slot_generation[s];
 -          slot_issued[s] <= 2'd0;
 -          slot_returned[s] <= 2'd0;
@@ -435,21 +543,39 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
                slot_tail[s] <= return_data;
              end
            end
-@@ -287,26 +307,34 @@
+@@ -287,9 +336,28 @@
      end
    end
  
 -  // held first word against later candidates
-+  // held words against later candidates
-   assign retry_start = lock_retrying && !wait_over && fresh_any;
-   assign lock_failed = lock_retrying && wait_over && !lock_cancel;
- 
+-  assign retry_start = lock_retrying && !wait_over && fresh_any;
+-  assign lock_failed = lock_retrying && wait_over && !lock_cancel;
++  // Held words against later candidates. The window closes on the candidates
++  // completed in it: at its end every incomplete candidate, and every later
++  // sync, counts as tried, and so does every candidate when the second word
++  // comes after the window. No candidate becomes fresh after the window, so
++  // the failure reads fresh_any of the cycle before, which keeps the
++  // candidate status off the paths to ecc_ready and ERR_LOCK.
++  assign window_closing = step && !wait_over && wait_steps == LOCK_WAIT_LAST;
++  assign window_shut = (wait_over || window_closing) && (lock_busy || lock_provisional);
++  assign second_late = lock_snapshot && lock_provisional && wait_over;
++  assign retry_start = lock_retrying && fresh_any;
++  assign lock_failed = lock_retrying && wait_over && !fresh_left && !lock_cancel;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      fresh_left <= 1'b0;
++    end else begin
++      fresh_left <= fresh_any;
++    end
++  end
++
 +  // a word taken during a provisional lock is the second word
 +  assign first_request = lock_request && !lock_provisional;
-+
+ 
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-       lock_waiting <= 1'b0;
+@@ -297,16 +365,21 @@
        lock_counted <= 1'b0;
        lock_selected <= 1'b0;
        lock_retrying <= 1'b0;
@@ -471,7 +597,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
        for (int s = 0; s < SLOTS; s++) begin
          slot_chosen[s] <= 1'b0;
          slot_tried[s] <= 1'b0;
-@@ -324,12 +352,20 @@
+@@ -324,22 +397,31 @@
        end else if (retry_start || lock_failed) begin
          lock_retrying <= 1'b0;
        end
@@ -486,14 +612,18 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
        for (int s = 0; s < SLOTS; s++) begin
          if (slot_replaced[s]) begin
            slot_chosen[s] <= 1'b0;
-           slot_tried[s] <= 1'b0;
+-          slot_tried[s] <= 1'b0;
++          slot_tried[s] <= window_shut;
          end else begin
 -          if (lock_snapshot) begin
 +          if (lock_snapshot && !lock_provisional) begin
              slot_chosen[s] <= slot_eligible[s];
            end else if (retry_start) begin
              slot_chosen[s] <= slot_fresh[s];
-@@ -339,7 +375,8 @@
+           end
+-          if (lock_count && slot_chosen[s]) begin
++          if ((lock_count && slot_chosen[s]) || (window_shut && !slot_eligible[s]) || second_late) begin
+             slot_tried[s] <= 1'b1;
            end
          end
          if (lock_count) begin
@@ -503,7 +633,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
          end
        end
      end
-@@ -351,7 +388,7 @@
+@@ -351,7 +433,7 @@
      if (!rst_n) begin
        wait_steps <= 11'd0;
        wait_over <= 1'b0;
@@ -512,7 +642,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
        wait_steps <= {10'd0, step};
        wait_over <= 1'b0;
      end else if (step && !wait_over) begin
-@@ -362,7 +399,7 @@
+@@ -362,7 +444,7 @@
  
    assign lock_count = (lock_request || lock_waiting) && lock_ready;
    assign lock_busy = lock_waiting || lock_counted || lock_selected || lock_retrying;
@@ -521,7 +651,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
  
    // fewest errors, newest among equals
    always_comb begin
-@@ -381,6 +418,32 @@
+@@ -381,6 +463,32 @@
  
    assign winner_valid = winner_key != 9'h1ff;
  
@@ -554,7 +684,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
    function automatic logic [2:0] recency(input logic [2:0] next_slot, input logic [2:0] slot);
      logic [3:0] distance;
      distance = {1'b0, next_slot} + 4'd9 - {1'b0, slot};
-@@ -392,12 +455,13 @@
+@@ -392,24 +500,29 @@
      return distance[2:0];
    endfunction
  
@@ -572,18 +702,25 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
      end
    end
  
-@@ -407,6 +471,10 @@
+-  // The choice is registered, and lost if a new sync takes its slot.
++  // The choice is registered. No sync enters the store meanwhile.
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
        selected_slot <= 3'd0;
        selected_found <= 1'b0;
        selected_late <= 1'b0;
 +    end else if (second_taken) begin
 +      selected_slot <= second_winner;
-+      selected_found <= second_winner_key != 9'h1ff && !slot_replaced[second_winner];
++      selected_found <= second_winner_key != 9'h1ff;
 +      selected_late <= slot_late[second_winner];
      end else begin
        selected_slot <= winner;
-       selected_found <= winner_valid && winner_key[8:3] <= LOCK_LIMIT && !slot_replaced[winner];
-@@ -425,8 +493,20 @@
+-      selected_found <= winner_valid && winner_key[8:3] <= LOCK_LIMIT && !slot_replaced[winner];
++      selected_found <= winner_valid && winner_key[8:3] <= LOCK_LIMIT;
+       selected_late <= slot_late[winner];
+     end
+   end
+@@ -425,8 +538,20 @@
      end
    end
  
