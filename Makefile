@@ -16,7 +16,7 @@ run = $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan pdn global_place place cts route eco finish signoff ci-flow early bench ci-function ci-floorplan ci-early cases sky130 \
-  check-reset check-scan check-kits clock-tree current-density check-histogram checks FORCE
+  check-reset check-scan check-kits clock-tree current-density kit-timing check-histogram checks FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/1_floorplan.odb
@@ -147,7 +147,8 @@ views-trial: views
 SIGNOFF_CHECKS = CHECK_DB=$(BUILD)/final.odb CHECK_NETLIST=$(BUILD)/final.v
 BESIDE_SIGNOFF = ci-floorplan check-reset check-scan check-kits check-histogram eco1-floorplan eco1-check-reset \
   eco1-check-scan eco1-check-kits eco1-equiv eco1-lock-figures
-AFTER_SIGNOFF = clock-tree current-density eco1-clock-tree eco1-current-density eco1-views-trial rtl-alone eco1-rtl-alone
+AFTER_SIGNOFF = clock-tree current-density kit-timing eco1-clock-tree eco1-current-density eco1-kit-timing eco1-views-trial \
+  rtl-alone eco1-rtl-alone
 SIGNOFF_LEVELS = signoff eco1-signoff
 .PHONY: eco1-views eco1-views-trial rtl-alone eco1-rtl-alone
 
@@ -284,6 +285,24 @@ current-density: $(BUILD)/final.odb
 	  tests/cases/current_density_over/VDD.current.csv > $(CHECK)/current_density_bad.log 2>&1
 	grep -q '^CURRENT DENSITY FAIL: 1 of 2 over' $(CHECK)/current_density_bad.log
 
+# setup and hold on the kit's own cell Liberty with sign-off's parasitics, one session for each corner and mode
+# Sign-off times the cells on the flow platform's older revision. A missing SPEF or a negative slack fails.
+KIT_REVISION = 0.1.4
+kit_timing = mkdir -p $(3); status=0; for corner in slow fast; do for mode in func shift; do \
+  KIT_TIMING_DB=$(1) KIT_TIMING_CORNER=$$corner KIT_TIMING_MODE=$$mode KIT_TIMING_REVISION=$(KIT_REVISION) \
+  KIT_TIMING_SPEF="$$(ls $(2)/parasitics/$$corner*.spef)" KIT_TIMING_REPORT=$(3)/$${mode}_$$corner.rpt \
+  $(OPENROAD) scripts/kit_timing.tcl || status=1; done; done; exit $$status
+
+kit-timing: $(BUILD)/final.odb
+	$(call kit_timing,$<,$(SIGNOFF_OUT),$(CHECK)/kit_timing)
+	! KIT_TIMING_DB=$< KIT_TIMING_CORNER=slow KIT_TIMING_MODE=func KIT_TIMING_REVISION=$(KIT_REVISION) \
+	  KIT_TIMING_SPEF="$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef)" KIT_TIMING_EDITS=tests/cases/kit_timing_setup_margin.tcl \
+	  $(OPENROAD) scripts/kit_timing.tcl > $(CHECK)/kit_timing_bad.log 2>&1
+	grep -q '^KIT TIMING FAIL at slow func: setup -' $(CHECK)/kit_timing_bad.log
+	! KIT_TIMING_DB=$< KIT_TIMING_CORNER=fast KIT_TIMING_MODE=func KIT_TIMING_REVISION=$(KIT_REVISION) \
+	  KIT_TIMING_SPEF=$(CHECK)/kit_timing/none.spef $(OPENROAD) scripts/kit_timing.tcl > $(CHECK)/kit_timing_none.log 2>&1
+	grep -q '^KIT TIMING FAIL at fast func: no parasitics file' $(CHECK)/kit_timing_none.log
+
 # bin saturation: a unit bench loads bins near 0xFFFFFFFF into the memory model, which the top-level bench may not;
 # a build without the saturating increment must fail it
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -302,7 +321,7 @@ check-histogram:
 	$(call histogram_bench,bad,build/histogram/wrapping.sv)
 	grep -q "^BENCH FAIL" build/histogram/bad.txt
 
-checks: ci-floorplan check-reset check-scan check-kits clock-tree current-density check-histogram
+checks: ci-floorplan check-reset check-scan check-kits clock-tree current-density kit-timing check-histogram
 
 FORCE:
 
@@ -354,7 +373,8 @@ eco1-bench: $(ECO_SRC)/applied
 
 # own checks of the ECO's layout, run inside the patched copy so that the RTL, bench and cases are the patched ones
 ECO_CHECK = $(CURDIR)/build/check/eco1
-.PHONY: eco1-check-reset eco1-check-kits eco1-check-scan eco1-clock-tree eco1-current-density eco1-lock-figures
+.PHONY: eco1-check-reset eco1-check-kits eco1-check-scan eco1-clock-tree eco1-current-density eco1-kit-timing \
+  eco1-lock-figures
 
 eco1-check-reset: $(ECO)/final.v
 	cd $(ECO_SRC) && python3 $(CURDIR)/scripts/reset_sim.py --out $(ECO_CHECK)/reset_rtl
@@ -384,6 +404,10 @@ eco1-clock-tree: $(ECO)/final.odb
 	status=0; for corner in slow fast typ; do \
 	  CLOCK_TREE_DB=$< CLOCK_TREE_CORNER=$$corner CLOCK_TREE_SPEF=$$(ls $(ECO_SIGNOFF_OUT)/parasitics/$$corner*.spef) \
 	  $(OPENROAD) scripts/clock_tree.tcl || status=1; done; exit $$status
+
+# the bad inputs are those of 1.0's target
+eco1-kit-timing: $(ECO)/final.odb
+	$(call kit_timing,$<,$(ECO_SIGNOFF_OUT),$(ECO_CHECK)/kit_timing)
 
 eco1-current-density: $(ECO)/final.odb
 	openroad -python -exit scripts/current_density.py --odb $< $(ECO_SIGNOFF_OUT)/ir/VDD.current.csv \

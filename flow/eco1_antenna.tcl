@@ -14,8 +14,7 @@ set block [ord::get_db_block]
 
 # timing before, on sign-off's parasitics of the repair stage's database
 estimate_parasitics -placement
-read_spef -corner slow $build/signoff_repair/parasitics/slow_1p08V_125C.spef
-read_spef -corner fast $build/signoff_repair/parasitics/fast_1p32V_m40C.spef
+read_corner_spef $build/signoff_repair/parasitics/slow_1p08V_125C.spef $build/signoff_repair/parasitics/fast_1p32V_m40C.spef
 set before [timing_figures]
 lassign [block_state $block] cells_before nets_before
 

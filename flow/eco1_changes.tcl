@@ -182,7 +182,7 @@ proc route_detailed {drc_report} {
   }
 }
 
-# sign-off's parasitics of a database on disk, read for both corners
+# sign-off's parasitics of a database on disk, read for both corners and both Liberty revisions
 # Its check fails while some nets have no wires, and the files are still written; the check's line is returned.
 # Nets without parasitics, such as those that a later repair changes, fall back on placement estimates.
 proc read_signoff_parasitics {database out} {
@@ -202,8 +202,7 @@ proc read_signoff_parasitics {database out} {
     }
   }
   estimate_parasitics -placement
-  read_spef -corner slow $out/parasitics/slow_1p08V_125C.spef
-  read_spef -corner fast $out/parasitics/fast_1p32V_m40C.spef
+  read_corner_spef $out/parasitics/slow_1p08V_125C.spef $out/parasitics/fast_1p32V_m40C.spef
   if {![regexp -line {^(PASS|FAIL)\s+parasitics\s+(.*)$} $log -> verdict text]} {
     error "eco1: no parasitics line from sign-off"
   }
@@ -212,9 +211,9 @@ proc read_signoff_parasitics {database out} {
 
 proc timing_figures {} {
   return [dict create \
-    setup_slow [sta::worst_slack -max -scene slow] tns_slow [sta::total_negative_slack -max -scene slow] \
-    setup_fast [sta::worst_slack -max -scene fast] setup_endpoints [sta::endpoint_violation_count max] \
-    hold_slow [sta::worst_slack -min -scene slow] hold_fast [sta::worst_slack -min -scene fast] \
+    setup_slow [corner_worst_slack max slow] tns_slow [corner_negative_slack max slow] \
+    setup_fast [corner_worst_slack max fast] setup_endpoints [sta::endpoint_violation_count max] \
+    hold_slow [corner_worst_slack min slow] hold_fast [corner_worst_slack min fast] \
     hold_endpoints [sta::endpoint_violation_count min]]
 }
 

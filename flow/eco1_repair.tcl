@@ -17,8 +17,7 @@ set block [ord::get_db_block]
 # The flow's own extraction reads setup about 0.25 ns worse than sign-off and would repair paths that pass.
 # Nets that repair changes fall back on placement estimates, so those are made first.
 estimate_parasitics -placement
-read_spef -corner slow $build/signoff_route/parasitics/slow_1p08V_125C.spef
-read_spef -corner fast $build/signoff_route/parasitics/fast_1p32V_m40C.spef
+read_corner_spef $build/signoff_route/parasitics/slow_1p08V_125C.spef $build/signoff_route/parasitics/fast_1p32V_m40C.spef
 
 proc clock_pin {name} {
   set iterm [db_pin $name]
@@ -153,7 +152,7 @@ for {set round 1} {$round <= 3} {incr round} {
   # in rounds gave -0.323 and then -0.490 ns, sizing alone -0.212 ns (this session's trials on the same route
   # stage database), while their estimates read +0.053, -0.002 and -0.044 ns. Hold and electrical repair add
   # few cells and stay.
-  if {[sta::worst_slack -min -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0} {
+  if {[corner_worst_slack min slow] < 0 || [corner_worst_slack min fast] < 0} {
     unroute_worst_endpoint min
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
   }

@@ -43,8 +43,8 @@ puts "eco1 timing: [llength $new_names] new cells, [dict size $masters] cells of
 # wires to the alignment buffer's address pins at 1.25 ns.
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
-set setup_before [sta::worst_slack -max -scene slow]
-set tns_before [sta::total_negative_slack -max -scene slow]
+set setup_before [corner_worst_slack max slow]
+set tns_before [corner_negative_slack max slow]
 unset_case_analysis [get_ports scan_en]
 set_max_transition 1.0 [current_design]
 
@@ -259,7 +259,7 @@ for {set round 1} {$round <= 4} {incr round} {
   incr restored_total $restored
   set_case_analysis 0 [get_ports scan_en]
   estimate_parasitics -placement
-  set wns [sta::worst_slack -max -scene slow]
+  set wns [corner_worst_slack max slow]
   unset_case_analysis [get_ports scan_en]
   lappend rounds [list $round $wns [llength $round_chain] $restored]
   puts [format "eco1 timing: round %d, setup %.3f ns on placement estimates, %d series rebuffer cells removed, %d cells of 1.0 given size and place back" $round $wns [llength $round_chain] $restored]
@@ -286,8 +286,8 @@ check_placement -verbose
 global_connect
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
-set setup_after [sta::worst_slack -max -scene slow]
-set tns_after [sta::total_negative_slack -max -scene slow]
+set setup_after [corner_worst_slack max slow]
+set tns_after [corner_negative_slack max slow]
 
 write_db $build/eco1_place.odb
 

@@ -8,7 +8,7 @@
 source flow/wire_rc.tcl
 set eco1_wire_scale 1.3
 foreach corner [sta::scenes] {
-  set scale [expr {$corner eq "fast" ? 0.88 : 1.12}]
+  set scale [expr {[string match fast* $corner] ? 0.88 : 1.12}]
   set resistance 0.0
   set capacitance 0.0
   foreach layer {Metal2 Metal3 Metal4} {

@@ -174,7 +174,9 @@ Open:
   which reads the released database 0.248 ns faster on the same parasitics
   (+0.272 against +0.024 ns). This, and not extraction, is the gap that made
   1.0's ECO stage repair paths that sign-off passes. The ECO 1 stages read
-  sign-off's Liberty and sign-off's own parasitics.
+  sign-off's own parasitics and time each corner on both revisions, and
+  repair works on the worse. `make kit-timing` and `make eco1-kit-timing`
+  time the finished databases on the kit's revision.
 * The 1.0 flow repeats byte for byte on one machine, but a run on a second
   machine of the same kind departed after the route stage's global-route
   repair (record 022). The first departing step and its cause were not
@@ -238,6 +240,7 @@ stand-in (`make rtl-alone`, `make eco1-rtl-alone`).
 | `make views-trial` | reads the views as a chip would and compares them with the block's own timing |
 | `make signoff` | 1.0 and ECO 1 from their sources to GDS, the sky130 references, the ECO's views, `signoff run` at both levels one after the other and the own checks of both layouts, with a table of outcomes |
 | `make checks` | the project's own checks |
+| `make kit-timing`, `make eco1-kit-timing` | setup and hold of the finished databases of 1.0 and ECO 1 on the kit's standard-cell Liberty (revision 0.1.4) with sign-off's parasitics, slow and fast corners, both modes, and at 1.0 the bad-input runs |
 | `make rtl-alone`, `make eco1-rtl-alone` | sign-off's RTL comparison alone at `sqa` and `sqa_eco1`, the stand-in for its listed fault |
 | `make check-histogram` | the histogram's unit bench for bin saturation, and its bad-input build |
 | `make cases` | regenerates tests/cases/ from the model |
