@@ -572,18 +572,18 @@ both words, and the first one that passes both (at most one disagreeing bit
 in the first word and at most five in the second) is locked. Both words are
 then counted as above.
 
-Later candidates are taken in for 2,048 steps from the step in which the first
-word was taken, and a candidate completed in the last step of that window is
-still compared. The window is the detector latency (1,032 steps, and up to 12
-more until the buffer word is written and read) plus a frame (966 steps),
-rounded up, so the right candidate arrives within it even when the corrected
-stream runs ahead of the detected one. If the window ends with the first word
-or both words kept, the lock fails. The sticky flag ``STATUS.err_lock_failed``
-is set, the count stops, and ``ecc_ready`` is 1 and every corrected word is
-accepted and dropped until software writes ``COMMAND.err_start`` again at a
-frame sync of the corrected stream. A provisional lock is not ended by the
-window. It waits for the second word for as long as the counter is armed, and
-if that word then passes on no passer, the lock fails at once.
+Later candidates are taken in for the 2,048 steps s1 + 1 to s1 + 2,048, where
+s1 is the step in which the first word was taken. The window is the detector
+latency (1,032 steps, and up to 12 more until the buffer word is written and
+read) plus a frame (966 steps), rounded up, so the right candidate arrives
+within it even when the corrected stream runs ahead of the detected one. If
+the window ends with the first word or both words kept, the lock fails. The
+sticky flag ``STATUS.err_lock_failed`` is set, the count stops, and
+``ecc_ready`` is 1 and every corrected word is accepted and dropped until
+software writes ``COMMAND.err_start`` again at a frame sync of the corrected
+stream. A provisional lock is not ended by the window. It waits for the second
+word for as long as the counter is armed, and if that word then passes on no
+passer, the lock fails at once.
 
 ``ERR_LOCK`` bits 5:0 hold the disagreeing bits of the locked candidate in the
 first word and bits 13:8 those in the second word. After a failed lock, bits
