@@ -541,7 +541,9 @@ first two corrected words.
 ``ecc_ready`` is 1 for the first word when at least one candidate is
 complete. The first word is compared with the first 32 bits (P to P+31) of
 every complete candidate, and a candidate that disagrees in at most one bit
-passes the first word. The passers are ranked by their disagreeing bits,
+passes the first word. A candidate that a newer sync replaces in the step in
+which the first word is taken is not compared with it, and ``ERR_LOCK`` leaves
+it out. The passers are ranked by their disagreeing bits,
 fewest first and the newest first among equals. The first of them is the
 provisional lock. During a provisional lock ``STATUS.err_locked`` stays 0 and
 nothing is counted.
@@ -556,8 +558,10 @@ Counting goes on with the third word against bits P+64 to P+95, and each
 later word is compared with the next 32 detected bits. The passers that rank
 below the provisional lock are tried because the right sync can be an older
 candidate that a newer wrong one outranks on the first word. A passer whose
-place in the store has been taken by a newer sync before the second word is
-compared is no longer tried.
+place in the store is taken by a newer sync in or before the step in which
+the second word is taken is no longer tried. A passer replaced later is still
+compared, and a newer sync found while the lock is being decided enters the
+store after the decision.
 
 When no candidate passes the first word, the counter keeps the word and holds
 ``ecc_ready`` low. Each candidate that is completed later is compared with
