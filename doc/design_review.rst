@@ -6,7 +6,8 @@ working concrete cases through it. DR-12 was found during the RTL work, DR-13
 at the first synthesis, DR-14 by the ``test_mode`` run and DR-15 to DR-20 in a
 second review of the plan. DR-21 to DR-26 come from the review of ECO 1, the
 lock confirmed on the second corrected word, which read the requirements and
-the plan with its ECO 1 section. Every fix is part of the *Signal quality analyzer
+the plan with its ECO 1 section. DR-27 to DR-29 were found in release 1.1's
+RTL before it was cut and are mended in the ECO 1 patch. Every fix is part of the *Signal quality analyzer
 specification*. ``test=NAME`` is a run of the top-level testbench, and the
 status gives the last result of the test or run.
 
@@ -314,3 +315,43 @@ status gives the last result of the test or run.
      - sign-off's ``equiv`` check of ``sqa_eco1``
      - passes on the development layout (record 023) and on the whole run's
        layout (record 024)
+   * - DR-27
+     - An APB transfer waits when ``rst_n`` alone arrives. The ``clk``
+       domain clears the response register two ``clk`` edges after the fall,
+       while the bridge sees the core reset two ``pclk`` edges after it, so an
+       acknowledge already crossing ends the transfer with the cleared
+       register: read data 0 without ``pslverr``, or a write that the reset
+       has undone.
+     - serious
+     - The bridge takes the answer and raises ``pready`` three ``pclk``
+       cycles later, after the synchronized core-ready flag has shown any
+       core reset that reached the ``clk`` domain by then.
+     - ``test=reset_core`` (``rst_n`` swept over a read of ``ID`` at
+       ``pclk`` 20 ns and a write of ``CTRL`` at 22.6 ns, 340 points each)
+     - fails on the unmended RTL (53 and 44 points), passes on the patched
+       RTL
+   * - DR-28
+     - The second word's comparison ends three cycles after it is taken. When
+       it fails in the window's last steps, the window has closed, so a
+       candidate completed in those steps is never compared and the lock
+       fails.
+     - minor
+     - The window closes on the candidates completed in it. The retry needs
+       no open window, and the lock fails only when no fresh candidate is
+       left.
+     - ``test=ecc_late``, case ``ecc_window`` (second word and candidate in
+       steps s1 + 2,044 to s1 + 2,048)
+     - fails on the unmended RTL (``STATUS`` 0x121), passes on the patched
+       RTL
+   * - DR-29
+     - A sync that replaces a passer one or two steps after the second word is
+       taken clears the passer's choice and overwrites its position before the
+       lock is decided, so a passer that agreed in all 32 bits is dropped. The
+       first word's decision has the same fault.
+     - minor
+     - A sync found while a lock word is counted or its result selected
+       enters the store once the lock is decided.
+     - ``test=ecc_early``, case ``ecc_replaced`` (second word one to four
+       steps and first word zero to three steps before the replacing sync)
+     - fails on the unmended RTL (``STATUS`` 0x121, ``ERR_LOCK`` 0x3F00 and
+       0), passes on the patched RTL
