@@ -241,3 +241,12 @@ corner, mode ``func``. Area is the standard-cell area.
      - 0
      - 0
      - 953,326
+   * - 025-eco1-repairs
+     - 1.0 from a clean clone of 9ca0cd2, the ECO stages and sign-off of f05f3c7 in the same build
+     - ECO 1 with the DR-27 to DR-29 repairs to GDS, timed on both Liberty revisions: SIGNOFF PASS at sqa (1.0 rebuilt); sqa_eco1 sign-off running at the record's first writing; own checks pass but the ECO's clk skew (0.325 ns)
+     - +0.059 (kit's Liberty)
+     - 0
+     - +0.040 (fast, kit's Liberty)
+     - 0
+     - 0
+     -

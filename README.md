@@ -11,72 +11,69 @@ passes through with two pipeline registers. The block is built flat on IHP
 SG13G2 at 115 MHz with seven SRAM macros, and the same RTL is synthesized on
 sky130 as a reference.
 
-![routed layout of release 1.1](runs/024-eco1.png)
+![routed layout of release 1.1](runs/025-eco1.png)
 
 ## Releases
 
-Release 1.1 is release 1.0 with ECO 1, the frame-sync lock confirmed on the
-second corrected word, made on 1.0's routed database. Its RTL, model, case
-and bench changes are the patches in `eco/eco1/`, which make applies to a
-copy in `build/eco1/src/`, since `rtl/` and `constraints/` stay as released.
-Its level in sign-off is `sqa_eco1` (`signoff/sqa_eco1.toml`), which
-includes the same locked limits. What 1.1 changes is stated in the
-specification (section Frame sync and lock), the interface and the
-integration notes. The picture above is release 1.1's.
+Release 1.1 is release 1.0 with ECO 1, made on 1.0's routed database. ECO 1
+confirms the frame-sync lock on the second corrected word, and mends three
+faults of the released RTL: an APB transfer answered across a core reset
+(DR-27), the lock window closing during the second word's comparison (DR-28)
+and a compared passer dropped when a newer sync replaces it (DR-29). Its
+RTL, model, case and bench changes are the patches in `eco/eco1/`, which
+make applies to a copy in `build/eco1/src/`, since `rtl/` and
+`constraints/` stay as released. Its level in sign-off is `sqa_eco1`
+(`signoff/sqa_eco1.toml`), which includes the same locked limits. What 1.1
+changes is stated in the specification, the interface and the integration
+notes. The picture above is release 1.1's.
 
-Release 1.1 is not signed off and not cut. The whole `make signoff` of
-record 024 built 1.0 and the ECO from a clean clone of b0b17d6 to GDS,
-with 1.0's released netlist again, and went on at 3851d88 in the same build
-folder after a Makefile rule had stopped it before the ECO's views. Its
-sign-off of `sqa_eco1` passed 29 checks, setup at +0.028 ns and hold at
-+0.024 ns among them, and failed one: the RTL comparison, whose fixed-time
-search for merged registers ran out with both levels' sign-off side by side.
-Sign-off of `sqa` failed the same way on 1.0's released netlist, with every
-figure equal to record 021. That is a fault of the command, listed in
-signoff/pending with the comparison run alone as its stand-in: alone on the
-same build it passed at `sqa` (7 of 7) and at `sqa_eco1` (7 of 7). The own checks
-beside sign-off passed; those after it ran by hand, since an obsolete
-`tail -3` stopped the run before them (fixed in 9e4ce15): the clock trees of 1.0, the views trial of the ECO's
-views and both current-density checks passed, and the ECO's `clk` register
-skew read 0.318 ns at slow against the project's 0.300 ns target, listed in
-signoff/pending.
-`signoff run signoff/sqa_eco1.toml --release` has not run.
+Release 1.1 is not signed off and not cut. Record 025 built 1.0 from a clean
+clone of 9ca0cd2 (the released netlist again) and ran the ECO stages of
+f05f3c7 on it in the same build, with sign-off and the own checks started by
+hand with the commands of `make signoff`. So it is not the whole
+`make signoff` of one commit from a clean clone that sign-off asks for, and
+`signoff run signoff/sqa_eco1.toml --release` has not run. In that run
+1.0 ended in SIGNOFF PASS at `sqa` (30 passed, every figure equal to record
+021, the RTL comparison 7 of 7), and the own checks of both layouts beside
+sign-off passed. Of those after it, 1.0's clock trees, current density,
+timing on the kit's Liberty and the RTL comparison's stand-in passed, and
+the ECO's timing on the kit's Liberty passed (setup +0.059 ns, hold
++0.040 ns). The ECO's `clk` register skew reads 0.325 ns at slow against the
+project's 0.300 ns target, listed in signoff/pending. Sign-off of `sqa_eco1`
+had passed 20 checks, among them slack, frozen, equivalence, crossings, LVS
+and routing, and was still running its bench, gate-level, mutant, RTL and
+DRC checks when these figures were written.
 
 Release 1.0 is signed off. The whole `make signoff` of commit 6570152 from a
 clean clone ended in SIGNOFF PASS at level `sqa`, with every check of the
 project's own passing, and `signoff run signoff/sqa.toml --release` passed on
 that build at 661c9e3, which adds only a record and the empty pending list
 (record 021). The release was tagged `v1.0` at commit 0492aaa; the tag is not
-part of this repository. The closure run of 65623a4 (record 020) gave the
-same netlist and figures. Its picture is `runs/021-final.png`.
+part of this repository. The rebuild of record 025 gave the same netlist and
+SIGNOFF PASS at `sqa` again, with every figure equal to record 021. Its
+picture is `runs/021-final.png`.
 
 ## Release 1.1 targets and results
 
-Figures come from the whole run of record 024 (the layout of b0b17d6,
-sign-off at 3851d88), against release 1.0's of record 021. At level `sqa`
-the same run gave every figure of record 021 again.
+Figures come from record 025 (1.0 from 9ca0cd2, the ECO stages and sign-off
+of `sqa_eco1` at f05f3c7), against release 1.0's of record 021. Slack on the
+kit's Liberty is from `make eco1-kit-timing` with sign-off's parasitics.
 
-| Item | Target | 1.0 (record 021) | 1.1 (record 024) |
+| Item | Target | 1.0 (record 021) | 1.1 (record 025) |
 |---|---|---|---|
-| Setup at the slow corner with OCV | no negative slack at 8.695 ns | +0.272 ns | +0.028 ns |
-| Hold, all corners | no violation | +0.070 ns | +0.024 ns |
+| Setup at the slow corner with OCV, sign-off | no negative slack at 8.695 ns | +0.272 ns | pass (figure with the run's end) |
+| Setup at slow on the kit's Liberty (0.1.4), sign-off's parasitics | no negative slack | +0.024 ns | +0.059 ns |
+| Hold, all corners, sign-off | no violation | +0.070 ns | pass |
+| Hold at fast on the kit's Liberty | no violation | +0.035 ns | +0.040 ns |
 | Wrong lock, right candidate missing (model, bit error rate 1.1e-3) | at most 0.1% | 1,389 of 22,680 starts (6.1%) | 2 of 22,680 (0.009%, 95% bound 0.028%) |
 | Right lock lost against 1.0's rule (model) | at most 0.05% | | 1 of 22,232 (0.004%, 95% bound 0.021%) |
-| Synthesized cells | | 44,231 | 47,543 |
-| Cells without fill | | 53,566 | 58,343 |
-| Cell area | | 890,529 um2 | 953,326 um2 |
-| Wire length | | 2,967,590 um | 3,273,420 um |
-| Power at the workload | | 86.2 mW | 88.7 mW |
-| Cells added, removed, resized, moved by the ECO | unchanged cells not moved | | 10,049 added (48 of them antenna diodes), 5,225 removed, 106 of 1.0 resized in place, 0 moved |
-| Nets routed by the ECO | | | 11,635 changed nets, 650 other nets rewired by the router, 24 more for antennas |
-| Frozen ports, pins, outline, placement and clock tree | kept, except the listed changes | | pass (5,225 placement and 359 clock-tree changes listed) |
-| Scan chains | `clk` chains within one flop | 916 and 917 | 958 x 6 and 959 |
-| `clk` register skew (project target) | 0.300 ns | 0.209 ns slow | 0.318 ns slow (missed, listed), 0.188 typ, 0.131 fast |
-| Equivalence, gate-level runs, bench | pass | pass, 24 of 24, 12 runs | pass, 24 of 24, 12 runs with the new cases |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | pass, one control survivor (`lock_count` stuck at 1 as the condition of the first-word counts) |
-| RTL against the final netlist | equal | equal | equal when run alone; fails inside the whole run (tool fault above) |
-| DRC, LVS, antennas | clean | clean | clean |
-| Own checks beside sign-off | pass | pass | pass: floorplan and scan targets, scan shift, four-state reset, sky130 against IHP (1,106 results equal), cone equivalence (15,181 endpoints), lock figures |
+| APB transfer across `rst_n` (DR-27) | `pslverr` or the register's value | 53 of 220 reads, 44 of 220 writes wrong | 0 of 340 and 0 of 340 |
+| Cells without fill | | 53,566 | 58,299 |
+| Cells added, removed by the ECO | unchanged cells not moved | | 10,023 by the cone stage, 5,947 removed |
+| Frozen ports, pins, outline, placement and clock tree | kept, except the listed changes | | pass (5,955 placement and 382 clock-tree changes listed) |
+| `clk` register skew (project target) | 0.300 ns | 0.209 ns slow | 0.325 ns slow (missed, listed), 0.207 typ, 0.151 fast |
+| Equivalence, crossings, LVS, routing, antennas | pass | pass | pass |
+| Own checks beside sign-off | pass | pass | pass: floorplan and scan targets, scan shift, four-state reset, sky130 against IHP, cone equivalence (15,219 endpoints), lock figures |
 
 ## Release 1.0 targets and results
 
@@ -126,29 +123,34 @@ size, the testbench with twelve runs, coverage and mutants in CI, the
 constraints of both modes, the flow from synthesis to GDS with its scripted
 ECO stage and the hand-off views driven by `make`, sign-off of release 1.0
 (records 020 and 021), and the project's own checks. For ECO 1: the RTL,
-model, case and bench patches, the lock figures, the documents, the design
-review rows DR-21 to DR-26, the ECO's stages from the cone replacement to
-GDS driven by `make eco1`, and ECO 1's setup and hold on sign-off's
-parasitics (record 024).
+model, case and bench patches with the repairs of DR-27 to DR-29 and their
+tests, the lock figures, the documents, the design review rows DR-21 to
+DR-29, the ECO's stages from the cone replacement to GDS driven by
+`make eco1`, and ECO 1's setup and hold on sign-off's parasitics and on
+both Liberty revisions (record 025).
 
 Open:
 
-* Release 1.1 is not signed off: both levels' sign-off failed only the RTL
-  comparison in the whole run of record 024 (a fault of the command, listed
-  in signoff/pending; the comparison passes alone). The next whole run should
-  run the two levels' sign-off one after the other, so that the comparison
-  keeps its time, and then `signoff --release` for `sqa_eco1`.
-* The whole run of record 024 is two runs in one build folder, of b0b17d6
-  and 3851d88, which differ only in a Makefile line, and its own checks
-  after sign-off ran by hand; a single uninterrupted `make signoff` of one
-  commit is still to be made.
-* ECO 1's setup margin is small: +0.028 ns at slow. The trials before the RTL
-  change of b0b17d6 missed by about 0.10 ns at the alignment buffer's address.
-* ECO 1's `clk` register skew reads 0.318 ns at slow against the project's
-  0.300 ns target (record 024): the new flops under the ECO's new branch
-  buffers arrive last. Buffer copies of 1.0's branch buffers made 1.0's
-  registers late instead, and smaller or regrouped branches were no better
-  on estimates (record 024, trials). The row stays in signoff/pending.
+* Release 1.1 is not signed off: record 025 is not one whole `make signoff`
+  of a single commit from a clean clone, and `signoff --release` has not run
+  for `sqa_eco1`. About five hours on this machine with the two levels'
+  sign-off one after the other.
+* ECO 1's setup margin is small: +0.059 ns at slow on the kit's Liberty (revision 0.1.4) with sign-off's
+  parasitics (record 025).
+* An `rst_n` that falls in the last two `pclk` cycles before `pready` can
+  still end a write without `pslverr` and undo it afterwards; no
+  synchronized design can see that reset in time (specification, section
+  Clock-domain crossings). The bench's sweep checks that rule at its points.
+* A candidate that the first word's comparison has chosen and that a newer
+  sync replaces while the comparison waits for its buffer reads is dropped
+  before it is compared. Syncs arrive at most one in four steps, so the held
+  sync is never overrun, but no test covers that wait.
+* ECO 1's `clk` register skew reads 0.325 ns at slow against the project's
+  0.300 ns target (record 025; 0.318 ns in record 024, best 0.311 ns in its
+  trials): the flops under the ECO's new branch buffers arrive last. Buffer
+  copies of 1.0's branch buffers made 1.0's registers late instead, and
+  smaller or regrouped branches were no better on estimates (record 024,
+  trials). The row stays in signoff/pending.
 * Release 1.0, the one signed off, locks a wrong sync in the starts whose
   right candidate is missing: about 4% in its specification, 6.1% of
   22,680 starts in the lock-figure run of the patched model, which applies
@@ -169,14 +171,15 @@ Open:
   (DR-16).
 * Resets shorter than 40 ns are outside the specification; two of the four
   single-domain pulses repeat the last APB access (DR-18).
-* 1.0's flow times its repair with the kit's standard-cell Liberty
-  (revision 0.1.4), and sign-off with the flow platform's (revision 0.1.3),
-  which reads the released database 0.248 ns faster on the same parasitics
-  (+0.272 against +0.024 ns). This, and not extraction, is the gap that made
-  1.0's ECO stage repair paths that sign-off passes. The ECO 1 stages read
-  sign-off's own parasitics and time each corner on both revisions, and
-  repair works on the worse. `make kit-timing` and `make eco1-kit-timing`
-  time the finished databases on the kit's revision.
+* Sign-off times the cells on the flow platform's Liberty (revision 0.1.3),
+  while 1.0's flow and the hand-off views use the kit's (revision 0.1.4),
+  which gives many input pins a capacitance range and reads the released
+  database 0.248 ns slower on the same parasitics (+0.024 against
+  +0.272 ns). The ECO 1 stages time each corner on both revisions and
+  repair the worse, and `make kit-timing` and `make eco1-kit-timing` time
+  the finished databases on the kit's revision: release 1.0
+  reads +0.024 ns setup and +0.035 ns hold there, release 1.1 +0.059 and
+  +0.040 ns (record 025).
 * The 1.0 flow repeats byte for byte on one machine, but a run on a second
   machine of the same kind departed after the route stage's global-route
   repair (record 022). The first departing step and its cause were not
@@ -221,10 +224,11 @@ stages read too), and the `signoff` command, which is the project's
 sign-off.
 Only a run of `signoff` that ends in SIGNOFF PASS signs the design off.
 Its RTL comparison is listed in signoff/pending as a fault of the command
-at both levels: its search for registers that synthesis merged has a fixed
-time, which a whole run's load can use up, and it then drops every pairing.
-`make signoff` runs the comparison alone after the whole run as the
-stand-in (`make rtl-alone`, `make eco1-rtl-alone`).
+at `sqa_eco1`: its search for registers that synthesis merged has a fixed
+time, which a whole run's load can use up, and it then drops every pairing
+(record 024). `make signoff` runs the comparison alone after the whole run
+at both levels (`make rtl-alone`, `make eco1-rtl-alone`), and each target
+fails unless the check's own status in its report is pass.
 
 ## Commands
 
