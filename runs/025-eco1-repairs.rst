@@ -106,7 +106,7 @@ Sign-off and own checks
      - SIGNOFF PASS, 30 passed, record 16 of 16, RTL comparison 7 of 7 with
        the ECO stages beside it, which ended the ``sqa:rtl`` row
    * - ``signoff run signoff/sqa_eco1.toml``
-     - running when this record was written: 20 checks passed (lock, design, size, placement, structure, grid, antenna, crossings, equivalence, parasitics, electrical, slack 36 of 36, corners, routing, frozen, LVS, exceptions, clocks, constrained, SDC)
+     - running when this record was written: 21 checks passed (lock, design, size, placement, structure, grid, antenna, crossings, equivalence, parasitics, electrical, slack 36 of 36, corners, routing, frozen, LVS, exceptions, clocks, constrained, SDC, power). Its gate-level build took 74 min, and the gate-level runs of reset_core, which now carries the reset sweep, had just started
    * - beside sign-off: ``ci-floorplan``, ``check-reset``, ``check-scan``,
        ``check-kits``, ``check-histogram``, ``eco1-floorplan``,
        ``eco1-check-reset``, ``eco1-check-scan``, ``eco1-check-kits``,

@@ -40,7 +40,7 @@ timing on the kit's Liberty and the RTL comparison's stand-in passed, and
 the ECO's timing on the kit's Liberty passed (setup +0.059 ns, hold
 +0.040 ns). The ECO's `clk` register skew reads 0.325 ns at slow against the
 project's 0.300 ns target, listed in signoff/pending. Sign-off of `sqa_eco1`
-had passed 20 checks, among them slack, frozen, equivalence, crossings, LVS
+had passed 21 checks (power among them), among them slack, frozen, equivalence, crossings, LVS
 and routing, and was still running its bench, gate-level, mutant, RTL and
 DRC checks when these figures were written.
 
