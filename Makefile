@@ -139,17 +139,25 @@ views-trial: views
 
 # sign-off: 1.0 and ECO 1 from their sources to GDS, the sky130 references, the signoff command at both levels, the
 # ECO's hand-off views and the own checks of both layouts
-# The checks that read none of sign-off's results run beside it, and the clock trees, current density and the
-# views trial after it. The two levels' sign-off runs go one after the other: side by side, in record 024, the RTL
-# comparison of each ran out of its fixed time. Every check runs whatever the others give. 1.0's sign-off compares its figures with the
-# record, and the ECO's renews its own. The target fails when a sign-off run fails (an OPEN verdict, with every miss
-# listed, is not a failure) or when an own check fails whose name is not listed in signoff/pending.
+# The run is a pipeline, so that it ends within a working day: the ECO's sources are synthesized beside 1.0's layout
+# stages; 1.0's sign-off (six jobs) and its own checks run beside the ECO's layout stages, as in record 025, where
+# the RTL comparison passed with the ECO stages beside it; the ECO's sign-off starts only when 1.0's has ended, since
+# side by side, in record 024, the RTL comparison of each ran out of its fixed time. The clock trees, current density,
+# kit timing and the views trial read sign-off's parasitics and run after the sign-off of their level, and the RTL
+# comparison of each level alone runs last, with nothing beside it. Every check runs whatever the others give. 1.0's
+# sign-off compares its figures with the record, and the ECO's renews its own. The target fails when a build stage
+# fails, when a sign-off run fails (an OPEN verdict, with every miss listed, is not a failure) or when an own check
+# fails whose name is not listed in signoff/pending.
 SIGNOFF_CHECKS = CHECK_DB=$(BUILD)/final.odb CHECK_NETLIST=$(BUILD)/final.v
-BESIDE_SIGNOFF = ci-floorplan check-reset check-scan check-kits check-histogram eco1-floorplan eco1-check-reset \
-  eco1-check-scan eco1-check-kits eco1-equiv eco1-lock-figures
-AFTER_SIGNOFF = clock-tree current-density kit-timing eco1-clock-tree eco1-current-density eco1-kit-timing eco1-views-trial \
-  rtl-alone eco1-rtl-alone
+BESIDE_SIGNOFF = ci-floorplan check-reset check-scan check-kits check-histogram
+ECO_BESIDE_SIGNOFF = eco1-floorplan eco1-check-reset eco1-check-scan eco1-check-kits eco1-equiv eco1-lock-figures
+AFTER_SIGNOFF = clock-tree current-density kit-timing
+ECO_AFTER_SIGNOFF = eco1-clock-tree eco1-current-density eco1-kit-timing eco1-views-trial
+ALONE_LAST = rtl-alone eco1-rtl-alone
 SIGNOFF_LEVELS = signoff eco1-signoff
+OUTCOME = $(CHECK)/outcome
+# run each named check into its log and record its exit status
+run_checks = for check in $(1); do $(MAKE) $$check $(SIGNOFF_CHECKS) > $(OUTCOME)/$$check.log 2>&1; echo $$? > $(OUTCOME)/$$check; done
 .PHONY: eco1-views eco1-views-trial rtl-alone eco1-rtl-alone
 
 # sign-off's RTL comparison of 1.0 alone on the same build, after the whole run
@@ -174,26 +182,30 @@ eco1-views: $(ECO)/final.gds
 eco1-views-trial: eco1-views
 	$(MAKE) views-trial VIEWS_BUILD=$(ECO)
 
-signoff: $(BUILD)/final.gds $(BUILD)/final.png build/sky130/synth.v eco1 eco1-sky130 eco1-views digests
-	@rm -rf $(CHECK)/outcome; mkdir -p $(CHECK)/outcome
-	for check in $(BESIDE_SIGNOFF); do \
-	  { $(MAKE) $$check $(SIGNOFF_CHECKS) > $(CHECK)/outcome/$$check.log 2>&1; echo $$? > $(CHECK)/outcome/$$check; } & \
-	done; \
-	signoff run signoff/sqa.toml -j 8 --out $(SIGNOFF_OUT) > $(CHECK)/outcome/signoff.log 2>&1; \
-	echo $$? > $(CHECK)/outcome/signoff; \
-	signoff run signoff/sqa_eco1.toml -j 8 --record --out $(ECO_SIGNOFF_OUT) > $(CHECK)/outcome/eco1-signoff.log 2>&1; \
-	echo $$? > $(CHECK)/outcome/eco1-signoff; \
+signoff: build/sky130/synth.v
+	@rm -rf $(OUTCOME); mkdir -p $(OUTCOME)
+	$(MAKE) eco1-synth eco1-sky130 > $(OUTCOME)/eco1-sources.log 2>&1 & sources=$$!; \
+	$(MAKE) $(BUILD)/final.gds $(BUILD)/final.png || { wait; exit 1; }; \
+	for check in $(BESIDE_SIGNOFF); do ( $(call run_checks,$$check) ) & done; \
+	( signoff run signoff/sqa.toml -j 6 --out $(SIGNOFF_OUT) > $(OUTCOME)/signoff.log 2>&1; \
+	  echo $$? > $(OUTCOME)/signoff; $(call run_checks,$(AFTER_SIGNOFF)) ) & level=$$!; \
+	wait $$sources || { tail -40 $(OUTCOME)/eco1-sources.log; wait; exit 1; }; \
+	$(MAKE) eco1 eco1-views digests || { wait; exit 1; }; \
+	for check in $(ECO_BESIDE_SIGNOFF); do ( $(call run_checks,$$check) ) & done; \
+	wait $$level; \
+	signoff run signoff/sqa_eco1.toml -j 8 --record --out $(ECO_SIGNOFF_OUT) > $(OUTCOME)/eco1-signoff.log 2>&1; \
+	echo $$? > $(OUTCOME)/eco1-signoff; \
 	wait
-	-tail -n 3 $(CHECK)/outcome/signoff.log $(CHECK)/outcome/eco1-signoff.log
-	for check in $(AFTER_SIGNOFF); do \
-	  $(MAKE) $$check $(SIGNOFF_CHECKS) > $(CHECK)/outcome/$$check.log 2>&1; echo $$? > $(CHECK)/outcome/$$check; \
-	done
-	@status=0; for check in $(SIGNOFF_LEVELS) $(BESIDE_SIGNOFF) $(AFTER_SIGNOFF); do \
-	  code=$$(cat $(CHECK)/outcome/$$check 2>/dev/null || echo missing); \
+	-tail -n 3 $(OUTCOME)/signoff.log $(OUTCOME)/eco1-signoff.log
+	$(call run_checks,$(ECO_AFTER_SIGNOFF))
+	$(call run_checks,$(ALONE_LAST))
+	@status=0; for check in $(SIGNOFF_LEVELS) $(BESIDE_SIGNOFF) $(AFTER_SIGNOFF) $(ECO_BESIDE_SIGNOFF) $(ECO_AFTER_SIGNOFF) \
+	  $(ALONE_LAST); do \
+	  code=$$(cat $(OUTCOME)/$$check 2>/dev/null || echo missing); \
 	  if [ "$$code" = 0 ]; then outcome=pass; \
 	  elif ! echo "$(SIGNOFF_LEVELS)" | grep -qw -- $$check && grep -q "^$$check[[:space:]]" signoff/pending; then \
 	    outcome="fail, listed in signoff/pending"; \
-	  else outcome="FAIL ($$code)"; status=1; tail -20 $(CHECK)/outcome/$$check.log 2>/dev/null; fi; \
+	  else outcome="FAIL ($$code)"; status=1; tail -20 $(OUTCOME)/$$check.log 2>/dev/null; fi; \
 	  printf '%-22s %s\n' $$check "$$outcome"; \
 	done; \
 	if [ $$status = 0 ]; then echo "make signoff: every check passed or is listed"; else echo "make signoff: FAIL"; fi; \
