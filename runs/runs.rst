@@ -250,3 +250,12 @@ corner, mode ``func``. Area is the standard-cell area.
      - 0
      - 0
      -
+   * - 026-whole-signoff
+     - ad16ad3, whole make signoff from a clean clone
+     - SIGNOFF PASS at sqa; SIGNOFF OPEN at sqa_eco1, 29 passed, only the RTL comparison open under its tool row (passes alone, 7 of 7); own checks pass but the ECO's clk skew (0.325 ns)
+     - +0.326 (sign-off), +0.059 (kit's Liberty)
+     - 0
+     - +0.070 (sign-off), +0.040 (fast, kit's Liberty)
+     - 0
+     - 0
+     - 955,561
