@@ -344,14 +344,30 @@ status gives the last result of the test or run.
      - fails on the unmended RTL (``STATUS`` 0x121), passes on the patched
        RTL
    * - DR-29
-     - A sync that replaces a passer one or two steps after the second word is
-       taken clears the passer's choice and overwrites its position before the
-       lock is decided, so a passer that agreed in all 32 bits is dropped. The
-       first word's decision has the same fault.
+     - A sync that enters the store while a candidate is chosen for a
+       comparison that has not been decided clears the choice and overwrites
+       the candidate's bits and position. A passer that agreed in all 32 bits
+       of the second word is dropped when the sync comes one or two steps
+       after that word; a candidate completed before a second word that
+       passes on no passer is left out of the retry when the sync comes as
+       the retry starts; and a candidate compared with a first word, kept or
+       just taken, is dropped while the comparison waits for its buffer
+       reads.
      - minor
-     - A sync found while a lock word is counted or its result selected
-       enters the store once the lock is decided.
-     - ``test=ecc_early``, case ``ecc_replaced`` (second word one to four
-       steps and first word zero to three steps before the replacing sync)
-     - fails on the unmended RTL (``STATUS`` 0x121, ``ERR_LOCK`` 0x3F00 and
-       0), passes on the patched RTL
+     - A sync found from the step after a lock word is taken until its
+       comparison is decided, the wait for buffer reads included, and while
+       a retry chooses candidates that were complete in the cycle before,
+       waits and enters the store after the decision, one a cycle, oldest
+       first; the five newest are kept.
+     - ``test=ecc_early``, cases ``ecc_replaced`` (second word one to four
+       steps and first word zero to three steps before the replacing sync),
+       ``ecc_entry`` (second word one to six steps before the sync that
+       replaces the retry's candidate) and ``ecc_reads`` (first word from six
+       steps before its sync is complete to the step after, the sync
+       replaced while its reads are outstanding)
+     - ``ecc_replaced`` fails on the RTL without a held sync (``STATUS``
+       0x121, ``ERR_LOCK`` 0x3F00 and 0); ``ecc_entry`` and ``ecc_reads``
+       fail on the RTL that holds a sync only while a word is counted or its
+       result selected (``STATUS`` 0x21 where 0x61 is due in runs 1 to 4;
+       ``ERR_LOCK`` 0x3F03 to 0x3F07 where 0x3F00 is due in all seven runs);
+       all three pass on the patched RTL

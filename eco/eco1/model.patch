@@ -1,6 +1,6 @@
 diff -ruN a/model/lock_figures.py b/model/lock_figures.py
 --- a/model/lock_figures.py	1970-01-01 00:00:00.000000000 +0000
-+++ b/model/lock_figures.py	2026-12-22 02:18:11.640565962 +0000
++++ b/model/lock_figures.py	2026-12-22 16:14:56.056242936 +0000
 @@ -0,0 +1,319 @@
 +"""Frame-sync lock figures of release 1.0's rule and of the second-word rule:
 +python3 model/lock_figures.py"""
@@ -322,8 +322,8 @@ diff -ruN a/model/lock_figures.py b/model/lock_figures.py
 +if __name__ == '__main__':
 +    main()
 diff -ruN a/model/sqa_model.py b/model/sqa_model.py
---- a/model/sqa_model.py	2026-12-22 02:18:11.643446645 +0000
-+++ b/model/sqa_model.py	2026-12-22 02:18:11.646313595 +0000
+--- a/model/sqa_model.py	2026-12-22 16:14:56.029691088 +0000
++++ b/model/sqa_model.py	2026-12-22 16:14:56.056436609 +0000
 @@ -12,6 +12,7 @@
  LATENESS_LIMIT = 4096
  CANDIDATES = 5

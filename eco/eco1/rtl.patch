@@ -1,6 +1,6 @@
 diff -ruN a/rtl/sqa_apb.sv b/rtl/sqa_apb.sv
---- a/rtl/sqa_apb.sv	2026-12-22 02:18:11.589865747 +0000
-+++ b/rtl/sqa_apb.sv	2026-12-22 02:18:11.608495695 +0000
+--- a/rtl/sqa_apb.sv	2026-12-22 16:14:56.026064928 +0000
++++ b/rtl/sqa_apb.sv	2026-12-22 16:14:56.054144822 +0000
 @@ -32,6 +32,8 @@
    logic cut_off;
    logic start;
@@ -51,8 +51,8 @@ diff -ruN a/rtl/sqa_apb.sv b/rtl/sqa_apb.sv
      end else begin
        pready <= 1'b0;
 diff -ruN a/rtl/sqa_errors.sv b/rtl/sqa_errors.sv
---- a/rtl/sqa_errors.sv	2026-12-22 02:18:11.590495323 +0000
-+++ b/rtl/sqa_errors.sv	2026-12-22 02:18:11.608357594 +0000
+--- a/rtl/sqa_errors.sv	2026-12-22 16:14:56.026573912 +0000
++++ b/rtl/sqa_errors.sv	2026-12-22 16:14:56.052875311 +0000
 @@ -32,21 +32,24 @@
  
    logic        fetch_request;
@@ -293,8 +293,8 @@ diff -ruN a/rtl/sqa_errors.sv b/rtl/sqa_errors.sv
        ready_next = words_ready || late_now || lost_needed;
      end
 diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
---- a/rtl/sqa_sync_search.sv	2026-12-22 02:18:11.590904667 +0000
-+++ b/rtl/sqa_sync_search.sv	2026-12-22 02:18:11.608426952 +0000
+--- a/rtl/sqa_sync_search.sv	2026-12-22 16:14:56.027101401 +0000
++++ b/rtl/sqa_sync_search.sv	2026-12-22 16:49:01.126596860 +0000
 @@ -9,10 +9,10 @@
    input  logic        buffer_write,
    output logic        fetch_request,
@@ -308,7 +308,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
    input  logic [15:0] return_data,
    output logic        eligible,
    input  logic        lock_snapshot,
-@@ -20,21 +20,27 @@
+@@ -20,21 +20,28 @@
    input  logic        lock_cancel,
    input  logic [31:0] lock_word,
    input  logic [9:0]  accept_word,
@@ -333,24 +333,29 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
  );
  
    localparam int SLOTS = 5;
++  localparam int HELD = 5;
    localparam logic [5:0] LOCK_LIMIT = 6'd1;
 +  localparam logic [5:0] SECOND_LIMIT = 6'd5;
    localparam logic [10:0] LOCK_WAIT_LAST = 11'd2047;
  
    logic        step_clk;
-@@ -48,6 +54,11 @@
+@@ -48,6 +55,15 @@
    logic        sync_bit;
    logic        sync_found;
    logic [13:0] sync_position;
 +  logic        sync_hold;
-+  logic        sync_held;
-+  logic [13:0] held_position;
 +  logic        sync_store;
 +  logic [13:0] store_position;
++  logic [2:0]  held_count;
++  logic [13:0] held_position   [HELD];
++  logic        held_push;
++  logic        held_pop;
++  logic        held_shift;
++  logic [2:0]  held_kept;
  
    logic [9:0]  words_done;
    logic [2:0]  allocate_slot;
-@@ -55,31 +66,34 @@
+@@ -55,31 +71,34 @@
    logic [9:0]  slot_word       [SLOTS];
    logic [3:0]  slot_offset     [SLOTS];
    logic        slot_generation [SLOTS];
@@ -392,8 +397,11 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
    logic        lock_waiting;
    logic        lock_counted;
    logic        lock_selected;
-@@ -94,9 +108,18 @@
+@@ -92,11 +111,21 @@
+   logic        lock_retrying;
+   logic        retry_start;
    logic        fresh_any;
++  logic        retry_hold;
    logic [10:0] wait_steps;
    logic        wait_over;
 +  logic        window_closing;
@@ -411,27 +419,44 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
  
    function automatic logic in_range(input logic [9:0] value, input logic [9:0] low, input logic [9:0] high);
      return value >= low && value <= high;
-@@ -160,20 +183,45 @@
+@@ -160,20 +189,62 @@
    assign sync_found = step && forward_valid && sync_seen;
    assign sync_position = {pair_count, sync_bit} - 14'd18;
  
-+  // A sync found while a lock word is counted or its result selected enters
-+  // the store once the lock is decided, so that a candidate compared while it
-+  // was stored keeps its bits and position until then. Syncs are at least four
-+  // steps apart, so at most one is held.
-+  assign sync_hold = lock_count || lock_counted;
-+  assign sync_store = (sync_found || sync_held) && !sync_hold;
-+  assign store_position = sync_held ? held_position : sync_position;
++  // A sync found while the lock is being decided waits and enters the store
++  // after the decision, so that a candidate chosen for a comparison keeps its
++  // bits and position until the comparison is decided: from the cycle in which
++  // a lock word is requested, while the comparison waits for the candidates'
++  // buffer reads, while the word is counted and its result selected, and while
++  // a retry finds candidates that were complete and not yet compared in the
++  // cycle before. Waiting syncs enter one a cycle, oldest first, once nothing
++  // holds them. The five newest are kept: an older one would have left the
++  // store of five by the time they had entered.
++  assign retry_hold = lock_retrying && fresh_left;
++  assign sync_hold = lock_request || lock_waiting || lock_count || lock_counted || lock_selected || retry_hold;
++  assign sync_store = (sync_found || held_count != 3'd0) && !sync_hold;
++  assign store_position = held_count != 3'd0 ? held_position[0] : sync_position;
++  assign held_push = sync_found && (sync_hold || held_count != 3'd0);
++  assign held_pop = sync_store && held_count != 3'd0;
++  assign held_shift = held_pop || (held_push && held_count == 3'(HELD));
++  assign held_kept = held_count - {2'd0, held_shift};
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      sync_held <= 1'b0;
-+      held_position <= 14'd0;
-+    end else if (sync_found && sync_hold) begin
-+      sync_held <= 1'b1;
-+      held_position <= sync_position;
-+    end else if (!sync_hold) begin
-+      sync_held <= 1'b0;
++      held_count <= 3'd0;
++      for (int i = 0; i < HELD; i++) begin
++        held_position[i] <= 14'd0;
++      end
++    end else begin
++      for (int i = 0; i < HELD - 1; i++) begin
++        if (held_shift) begin
++          held_position[i] <= held_position[i + 1];
++        end
++      end
++      if (held_push) begin
++        held_position[held_kept] <= sync_position;
++      end
++      held_count <= held_kept + {2'd0, held_push};
 +    end
 +  end
 +
@@ -461,7 +486,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
        slot_fresh[s] = slot_eligible[s] && !slot_tried[s] && !slot_replaced[s];
      end
    end
-@@ -190,28 +238,29 @@
+@@ -190,28 +261,29 @@
      end
    end
  
@@ -500,7 +525,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
        allocate_slot <= allocate_slot == 3'd4 ? 3'd0 : allocate_slot + 3'd1;
      end
    end
-@@ -224,31 +273,31 @@
+@@ -224,31 +296,31 @@
          slot_word[s] <= 10'd0;
          slot_offset[s] <= 4'd0;
          slot_generation[s] <= 1'b0;
@@ -543,7 +568,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
                slot_tail[s] <= return_data;
              end
            end
-@@ -287,9 +336,28 @@
+@@ -287,9 +359,28 @@
      end
    end
  
@@ -575,7 +600,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -297,16 +365,21 @@
+@@ -297,16 +388,21 @@
        lock_counted <= 1'b0;
        lock_selected <= 1'b0;
        lock_retrying <= 1'b0;
@@ -597,7 +622,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
        for (int s = 0; s < SLOTS; s++) begin
          slot_chosen[s] <= 1'b0;
          slot_tried[s] <= 1'b0;
-@@ -324,22 +397,31 @@
+@@ -324,22 +420,31 @@
        end else if (retry_start || lock_failed) begin
          lock_retrying <= 1'b0;
        end
@@ -633,7 +658,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
          end
        end
      end
-@@ -351,7 +433,7 @@
+@@ -351,7 +456,7 @@
      if (!rst_n) begin
        wait_steps <= 11'd0;
        wait_over <= 1'b0;
@@ -642,7 +667,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
        wait_steps <= {10'd0, step};
        wait_over <= 1'b0;
      end else if (step && !wait_over) begin
-@@ -362,7 +444,7 @@
+@@ -362,7 +467,7 @@
  
    assign lock_count = (lock_request || lock_waiting) && lock_ready;
    assign lock_busy = lock_waiting || lock_counted || lock_selected || lock_retrying;
@@ -651,7 +676,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
  
    // fewest errors, newest among equals
    always_comb begin
-@@ -381,6 +463,32 @@
+@@ -381,6 +486,32 @@
  
    assign winner_valid = winner_key != 9'h1ff;
  
@@ -684,7 +709,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
    function automatic logic [2:0] recency(input logic [2:0] next_slot, input logic [2:0] slot);
      logic [3:0] distance;
      distance = {1'b0, next_slot} + 4'd9 - {1'b0, slot};
-@@ -392,24 +500,29 @@
+@@ -392,24 +523,29 @@
      return distance[2:0];
    endfunction
  
@@ -720,7 +745,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
        selected_late <= slot_late[winner];
      end
    end
-@@ -425,8 +538,20 @@
+@@ -425,8 +561,20 @@
      end
    end
  
