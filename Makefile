@@ -155,6 +155,11 @@ AFTER_SIGNOFF = clock-tree current-density kit-timing
 ECO_AFTER_SIGNOFF = eco1-clock-tree eco1-current-density eco1-kit-timing eco1-views-trial
 ALONE_LAST = rtl-alone eco1-rtl-alone
 SIGNOFF_LEVELS = signoff eco1-signoff
+# Sign-off of the ECO runs with nothing of the project's beside it, once 1.0's level and every check beside the ECO
+# have ended. Its tool runs share its job slots: the bench, coverage, mutant and gate-level builds take four each,
+# and the RTL comparison's search for merged registers, which has a fixed time, waits for a free slot for each of its
+# solver runs. Twenty slots leave four free with four such builds at once.
+ECO_SIGNOFF_JOBS = 20
 OUTCOME = $(CHECK)/outcome
 # run each named check into its log and record its exit status
 run_checks = for check in $(1); do $(MAKE) $$check $(SIGNOFF_CHECKS) > $(OUTCOME)/$$check.log 2>&1; echo $$? > $(OUTCOME)/$$check; done
@@ -192,8 +197,8 @@ signoff: build/sky130/synth.v
 	wait $$sources || { tail -40 $(OUTCOME)/eco1-sources.log; wait; exit 1; }; \
 	$(MAKE) eco1 eco1-views digests || { wait; exit 1; }; \
 	for check in $(ECO_BESIDE_SIGNOFF); do ( $(call run_checks,$$check) ) & done; \
-	wait $$level; \
-	signoff run signoff/sqa_eco1.toml -j 8 --record --out $(ECO_SIGNOFF_OUT) > $(OUTCOME)/eco1-signoff.log 2>&1; \
+	wait; \
+	signoff run signoff/sqa_eco1.toml -j $(ECO_SIGNOFF_JOBS) --record --out $(ECO_SIGNOFF_OUT) > $(OUTCOME)/eco1-signoff.log 2>&1; \
 	echo $$? > $(OUTCOME)/eco1-signoff; \
 	wait
 	-tail -n 3 $(OUTCOME)/signoff.log $(OUTCOME)/eco1-signoff.log
