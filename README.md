@@ -230,10 +230,13 @@ sign-off.
 Only a run of `signoff` that ends in SIGNOFF PASS signs the design off.
 Its RTL comparison is listed in signoff/pending as a fault of the command
 at `sqa_eco1`: its search for registers that synthesis merged has a fixed
-time, which a whole run's load can use up, and it then drops every pairing
-(record 024). `make signoff` runs the comparison alone after the whole run
-at both levels (`make rtl-alone`, `make eco1-rtl-alone`), and each target
-fails unless the check's own status in its report is pass.
+time, and each of its solver runs waits for one of the run's job slots,
+which sign-off's own bench, coverage, mutant and gate-level builds fill, so
+in a whole run it can drop pairings that it finds alone (record 026).
+`make signoff` runs the ECO's sign-off with 20 slots and nothing of the
+project's beside it, and then the comparison alone at both levels
+(`make rtl-alone`, `make eco1-rtl-alone`); each target fails unless the
+check's own status in its report is pass.
 
 ## Commands
 
@@ -247,7 +250,7 @@ fails unless the check's own status in its report is pass.
 | `make finish` | fill, GDS and the layout picture |
 | `make views` | hand-off views: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC |
 | `make views-trial` | reads the views as a chip would and compares them with the block's own timing |
-| `make signoff` | 1.0 and ECO 1 from their sources to GDS, the sky130 references, the ECO's views, `signoff run` at both levels one after the other and the own checks of both layouts, with a table of outcomes |
+| `make signoff` | 1.0 and ECO 1 from their sources to GDS, the sky130 references, the ECO's views, `signoff run` at both levels (1.0's beside the ECO's stages, the ECO's alone after), the own checks of both layouts, and the RTL comparison alone at both levels, with a table of outcomes |
 | `make checks` | the project's own checks |
 | `make kit-timing`, `make eco1-kit-timing` | setup and hold of the finished databases of 1.0 and ECO 1 on the kit's standard-cell Liberty (revision 0.1.4) with sign-off's parasitics, slow and fast corners, both modes, and at 1.0 the bad-input runs |
 | `make rtl-alone`, `make eco1-rtl-alone` | sign-off's RTL comparison alone at `sqa` and `sqa_eco1`, the stand-in for its listed fault |
