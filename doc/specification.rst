@@ -566,11 +566,11 @@ A newer sync found while the lock is being decided enters the store after the
 decision, so that every candidate chosen for a comparison keeps its place,
 bits and position until the comparison is decided. The lock is being decided
 from the step after a lock word is taken, through the wait for the buffer
-reads of the candidates chosen for it, until its outcome is known, and while a
-retry (below) chooses candidates that were complete and not yet compared in
-the step before. Syncs found meanwhile wait in the order found and enter one
-a step after the decision; of more than five, the five newest enter, the same
-five that the store would hold.
+reads of the candidates chosen for it, until its outcome is known, and while
+kept words (below) wait for candidates, once one was complete and not yet
+compared with them in the step before. Syncs found meanwhile wait in the order
+found and enter one a step after the decision; of more than five, the five
+newest enter, the same five that the store would hold.
 
 When no candidate passes the first word, the counter keeps the word and holds
 ``ecc_ready`` low. Each candidate that is completed later is compared with
@@ -579,16 +579,16 @@ the kept word, and the first that passes becomes the provisional lock.
 candidate.
 
 When the second word passes on no passer, the counter keeps both words and
-holds ``ecc_ready`` low. Each candidate that is completed later, including
-one completed while the counter waited for the second word, is compared with
-both words, and the first one that passes both (at most one disagreeing bit
-in the first word and at most five in the second) is locked. The candidates
-complete by the fourth ``clk`` cycle after the second word was taken and not
-yet compared are compared together, and each later comparison takes those
-completed since the one before it. Candidates compared together, with the
-kept first word alone as with both words, are taken in the first word's rank
-order: fewest disagreeing bits first, the newest first among equals. Both words are then counted as
-above.
+holds ``ecc_ready`` low. Each candidate that is completed later, including one
+completed while the counter waited for the second word, is compared with both
+words, and the first one that passes both (at most one disagreeing bit in the
+first word and at most five in the second) is locked. The candidates complete
+by the fourth ``clk`` cycle after the second word was taken and not yet
+compared are compared together, and each later comparison takes those
+completed since the one before it. Candidates compared together, with the kept
+first word alone as with both words, are taken in the first word's rank order:
+fewest disagreeing bits first, the newest first among equals. Both words are
+then counted as above.
 
 Later candidates are taken in for the 2,048 steps s1 + 1 to s1 + 2,048, where
 s1 is the step in which the first word was taken. The window is the detector
