@@ -7,25 +7,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Each new flop joins the nearest leaf net of its own clock that has fewer than 8 loads, the kit's fanout limit,
-# within 60 um, the reach that the tree stage gives memory clock pins. The others are clustered as the tree stage
-# clusters sinks, up to 8 within 50 um, and each cluster gets a leaf buffer at its centre, a copy of a leaf buffer
-# of the nearest branch net with room within 100 um. Where no branch within 100 um has room, a branch buffer (its
-# size below) on the nearest parent net with room takes up to 6 such clusters within 150 um and stands at their
-# centre, so that new flops have as many buffer levels as the others. Six and not eight, since a branch
-# buffer with eight leaf buffers spread over 200 um put its registers 0.1 ns behind their neighbours at the slow
-# corner (placement estimate).
+# within 60 um, the reach that the tree stage gives memory clock pins.
 set fanout_limit 8
 set reach 60.0
-set cluster_diameter 50.0
-set branch_reach 100.0
-set branch_share 6
-set branch_diameter 150.0
-# A new branch buffer is an sg13g2_buf_8, not a copy of the parent's own branch buffers (sg13g2_buf_16): four
-# such copies on one parent net of 1.0 put its 380 registers 0.09 ns late, and the register spread at the slow
-# corner rose from 0.087 to 0.165 ns on placement estimates (1.0's tree against this stage's output); with
-# sg13g2_buf_8, whose input loads the parent about half as much, it rose to 0.141 ns. Smaller ones made the new
-# registers late (sg13g2_buf_4: 0.255 ns).
-set branch_master sg13g2_buf_8
 
 proc plain {name} {
   return [string map {\\ ""} $name]
@@ -133,9 +117,8 @@ foreach {name master clock pins} $plan_registers {
   dict lappend sources $source [list $name $pin [xy $pin]]
 }
 
-# Tree levels from the sinks: a leaf net drives flops, a branch net a leaf net's buffer, a parent net a branch
-# net's buffer. nearest_with_room gives the net of that level, with fewer than 8 loads unless any, nearest to a
-# point by its nearest pin, with one of the buffers it drives.
+# Tree levels from the sinks: a leaf net (level 0) drives flops, a branch net (level 1) leaf buffers, a parent net
+# (level 2) branch buffers, and so on up to the clock's source.
 set levels [dict create]
 proc level_of {net} {
   global levels
@@ -157,28 +140,6 @@ proc level_of {net} {
   }
   dict set levels $net $level
   return $level
-}
-
-proc nearest_with_room {nets point level {any 0}} {
-  global fanout_limit
-  set best ""
-  foreach net $nets {
-    if {[level_of $net] != $level || (!$any && [loads $net] >= $fanout_limit)} {
-      continue
-    }
-    set child_buffer ""
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm getIoType] eq "INPUT" && [regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} {
-        set child_buffer $inst
-      }
-    }
-    set distance [nearest_pin $net $point]
-    if {$child_buffer ne "" && ($best eq "" || $distance < [lindex $best 0])} {
-      set best [list $distance $net $child_buffer]
-    }
-  }
-  return $best
 }
 
 # groups of up to a number of entries within a diameter of the westmost one left, by a point at an index
@@ -215,29 +176,75 @@ proc group_centre {group index} {
   return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
 }
 
-# a leaf buffer at a group's centre on a branch net
-proc leaf_buffer {net master centre group distance} {
-  global block added buffers joined
+# most used master among the drivers of one level's nets
+proc level_master {nets level} {
+  set counts [dict create]
+  foreach net $nets {
+    if {[level_of $net] == $level && [$net getFirstOutput] ne "NULL"} {
+      dict incr counts [[[[$net getFirstOutput] getInst] getMaster] getName]
+    }
+  }
+  set best ""
+  dict for {master count} $counts {
+    if {$best eq "" || $count > [lindex $best 1]} {
+      set best [list $master $count]
+    }
+  }
+  return [lindex $best 0]
+}
+
+# a new buffer at a point, driving the given input pins
+proc new_buffer {master point loads level} {
+  global block db added buffers
   set index [llength $buffers]
-  set buffer [odb::dbInst_create $block $master "eco1_clkbuf_$index"]
+  set buffer [odb::dbInst_create $block [$db findMaster $master] "eco1_clkbuf_$index"]
   set output [odb::dbNet_create $block "eco1_clknet_$index"]
   $output setSigType CLOCK
-  [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
-  $buffer setLocation {*}$centre
+  foreach pin $loads {
+    $pin connect $output
+  }
+  $buffer setLocation {*}$point
   $buffer setPlacementStatus PLACED
   lappend added $buffer
-  foreach entry $group {
-    [lindex $entry 1] connect $output
-    lappend joined [list [lindex $entry 0] [$output getName] 0 [microns_between $centre [lindex $entry 2]]]
-  }
-  lappend buffers [list [$buffer getName] [$master getName] [$net getName] $distance [llength $group]]
+  lappend buffers [list $buffer $level [llength $loads]]
+  return $buffer
 }
+
+# pin of a net nearest to a point, with its distance
+proc nearest_pin_of {net point} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    set distance [microns_between $point [xy $iterm]]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance [xy $iterm]]
+    }
+  }
+  return $best
+}
+
+# The other new flops get a tree of their own below 1.0's, so that no net of 1.0 that drives leaf or branch
+# buffers takes a new load. Leaf buffers on 1.0's branch nets put the registers of those nets 0.15 to 0.23 ns late at
+# sign-off, and branch buffers four to a parent net 0.04 ns late. New leaf, branch and parent buffers are therefore
+# stacked over the new flops, each level clustered about as 1.0's tree is at that level (leaf nets of 7 loads over
+# 77 um, branch nets of 7 over 256 um, parent nets of 4 over 340 um, at the slow corner on placement estimates), and
+# each new parent buffer goes on a net of 1.0 that drives parent buffers, next to its pin nearest the new branches.
+# New flops thus have as many buffer levels as their neighbours, and each such net of 1.0 takes one or two new
+# input pins.
+# Leaf clusters are 70 um across, not the tree stage's 50 um: at 50 um the new leaves held 4.4 flops on average
+# and needed 60 leaf and 16 branch buffers; at 70 um 5.8 flops and 45 leaf buffers, with the same spread.
+set attach_level 3
+set cluster_size {0 8 1 7 2 4}
+set cluster_diameter {0 70.0 1 130.0 2 300.0}
+# A net that has taken a new parent buffer counts as 150 um farther for the next one, so that the two nets of
+# 1.0 nearest the new flops take two each rather than send new parent nets 400 um east to the next ones.
+set load_distance 150.0
 
 set joined {}
 set buffers {}
-set branches {}
+set attached {}
 set added {}
+set extra_loads [dict create]
 dict for {source flops} $sources {
   set nets [tree_nets $source]
   foreach entry $flops {
@@ -269,70 +276,63 @@ dict for {source flops} $sources {
     dict set placed $name 1
   }
 
-  # the rest in groups of up to 8 within the tree stage's cluster diameter
-  set rest [lsort -integer -index {2 0} [lmap entry $flops {
-    if {[dict exists $placed [lindex $entry 0]]} continue
-    set entry
-  }]]
-  set groups [nearest_groups $rest 2 $fanout_limit $cluster_diameter]
-
-  # leaf buffers on branches with room within reach
-  set orphans {}
-  foreach group $groups {
-    set centre [group_centre $group 2]
-    set branch [nearest_with_room $nets $centre 1]
-    if {$branch eq "" || [lindex $branch 0] > $branch_reach} {
-      lappend orphans [list $centre $group]
-      continue
+  set items {}
+  foreach entry $flops {
+    if {![dict exists $placed [lindex $entry 0]]} {
+      lappend items [list [lindex $entry 2] [lindex $entry 1]]
     }
-    lassign $branch distance net leaf_buffer
-    leaf_buffer $net [$leaf_buffer getMaster] $centre $group $distance
   }
-
-  # new branches, each at the centre of up to 6 nearby groups on the nearest parent net with room
-  if {[llength $orphans] == 0} {
+  if {[llength $items] == 0} {
     continue
   }
-  set leaf_master [[lindex [nearest_with_room $nets [lindex $orphans 0 0] 1 1] 2] getMaster]
-  foreach cluster [nearest_groups [lsort -integer -index {0 0} $orphans] 0 $branch_share $branch_diameter] {
-    set centre [group_centre $cluster 0]
-    set parent [nearest_with_room $nets $centre 2]
-    if {$parent eq ""} {
-      error "eco1 clock: no parent net of [$source getName] has room for a branch at $centre"
-    }
-    lassign $parent distance parent_net branch_buffer
-    set index [llength $branches]
-    set buffer [odb::dbInst_create $block [$db findMaster $branch_master] "eco1_clkbranch_$index"]
-    set output [odb::dbNet_create $block "eco1_clkbranchnet_$index"]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $parent_net
-    [$buffer findITerm X] connect $output
-    $buffer setLocation {*}$centre
-    $buffer setPlacementStatus PLACED
-    lappend added $buffer
-    lappend branches [list [$buffer getName] [[$buffer getMaster] getName] [$parent_net getName] $distance [llength $cluster]]
-    foreach orphan $cluster {
-      lassign $orphan group_centre group
-      leaf_buffer $output $leaf_master $group_centre $group [microns_between $centre $group_centre]
-    }
-  }
-}
 
-# each new branch buffer at the centre of its leaf buffers
-foreach entry $branches {
-  set buffer [$block findInst [lindex $entry 0]]
-  set x 0
-  set y 0
-  set count 0
-  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      lassign [[$iterm getInst] getLocation] load_x load_y
-      incr x $load_x
-      incr y $load_y
-      incr count
-    }
+  # a small tree takes the new buffers on its top level
+  set top 0
+  foreach net $nets {
+    set top [expr {max($top, [level_of $net])}]
   }
-  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+  set attach [expr {min($attach_level, $top)}]
+
+  # new levels from the leaves up
+  for {set level 0} {$level < $attach} {incr level} {
+    set master [level_master $nets $level]
+    set next {}
+    foreach cluster [nearest_groups [lsort -integer -index {0 0} $items] 0 [dict get $cluster_size $level] \
+        [dict get $cluster_diameter $level]] {
+      set centre [group_centre $cluster 0]
+      set buffer [new_buffer $master $centre [lmap item $cluster {lindex $item 1}] $level]
+      lappend next [list $centre [$buffer findITerm A]]
+    }
+    set items $next
+  }
+
+  # the top new buffers on 1.0's nets of the attach level
+  foreach item $items {
+    lassign $item centre pin
+    set best ""
+    foreach net $nets {
+      if {[level_of $net] != $attach} {
+        continue
+      }
+      set extra [expr {[dict exists $extra_loads $net] ? [dict get $extra_loads $net] : 0}]
+      lassign [nearest_pin_of $net $centre] distance point
+      set cost [expr {$distance + $load_distance * $extra}]
+      if {$best eq "" || $cost < [lindex $best 4]} {
+        set best [list $extra $distance $net $point $cost]
+      }
+    }
+    if {$best eq ""} {
+      error "eco1 clock: no net of level $attach in the tree of [$source getName]"
+    }
+    lassign $best extra distance net point cost
+    dict incr extra_loads $net
+    $pin connect $net
+    set buffer [$pin getInst]
+    if {$attach > 1} {
+      $buffer setLocation {*}$point
+    }
+    lappend attached [list [$buffer getName] [$net getName] $attach [format %.1f $distance]]
+  }
 }
 
 # legalize the new leaf buffers only
@@ -373,8 +373,9 @@ write_verilog $build/eco1_clock.v
 # report
 set report [open $build/eco1_clock.rpt w]
 puts $report [format "%-34s %d" "new flops on leaves" [llength $joined]]
-puts $report [format "%-34s %d" "leaf buffers added" [llength $buffers]]
-puts $report [format "%-34s %d" "branch buffers added" [llength $branches]]
+foreach level {0 1 2} name {leaf branch parent} {
+  puts $report [format "%-34s %d" "$name buffers added" [llength [lsearch -all -index 1 $buffers $level]]]
+}
 puts $report [format "%-34s %d" "cells added" [llength $added]]
 puts $report [format "%-34s %d" "cells removed" 0]
 puts $report [format "%-34s %d" "cells resized" 0]
@@ -384,13 +385,14 @@ puts $report "\nleaf nets used (loads before, um from the leaf's driver)"
 foreach entry $joined {
   puts $report [format "  %-50s %-30s %d  %.1f" [lindex $entry 0] [plain [lindex $entry 1]] [lindex $entry 2] [lindex $entry 3]]
 }
-puts $report "\nleaf buffers added (cell, branch net, um from the branch's nearest pin, flops)"
+puts $report "\nbuffers added (cell, master, level, loads)"
 foreach entry $buffers {
-  puts $report "  [join [lmap value $entry {plain $value}] {  }]"
+  lassign $entry buffer level loads
+  puts $report "  [$buffer getName]  [[$buffer getMaster] getName]  $level  $loads"
 }
-puts $report "\nbranch buffers added (cell, parent net, um from the parent's nearest pin, leaf buffers)"
-foreach entry $branches {
+puts $report "\nnets of 1.0 that new buffers joined (cell, net, level, um from the net's nearest pin)"
+foreach entry $attached {
   puts $report "  [join [lmap value $entry {plain $value}] {  }]"
 }
 close $report
-puts "eco1 clock: [llength $joined] flops on leaves, [llength $added] leaf buffers, [expr {[clock seconds] - $start}] s"
+puts "eco1 clock: [llength $joined] flops on leaves, [llength $added] buffers, [expr {[clock seconds] - $start}] s"
