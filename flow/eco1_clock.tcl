@@ -224,15 +224,14 @@ proc nearest_pin_of {net point} {
 }
 
 # The other new flops get a tree of their own below 1.0's, so that no net of 1.0 that drives leaf or branch
-# buffers takes a new load. Leaf buffers on 1.0's branch nets put the registers of those nets 0.15 to 0.23 ns late at
-# sign-off, and branch buffers four to a parent net 0.04 ns late. New leaf, branch and parent buffers are therefore
-# stacked over the new flops, each level clustered about as 1.0's tree is at that level (leaf nets of 7 loads over
-# 77 um, branch nets of 7 over 256 um, parent nets of 4 over 340 um, at the slow corner on placement estimates), and
-# each new parent buffer goes on a net of 1.0 that drives parent buffers, next to its pin nearest the new branches.
-# New flops thus have as many buffer levels as their neighbours, and each such net of 1.0 takes one or two new
-# input pins.
-# Leaf clusters are 70 um across, not the tree stage's 50 um: at 50 um the new leaves held 4.4 flops on average
-# and needed 60 leaf and 16 branch buffers; at 70 um 5.8 flops and 45 leaf buffers, with the same spread.
+# buffers takes a new load. In record 026, leaf buffers hung on 1.0's branch nets put those nets' registers 0.15 to
+# 0.23 ns late at the slow corner on sign-off's parasitics, and four branch buffers on one parent net 0.04 ns late.
+# New leaf, branch and parent buffers are stacked over the new flops instead, each level clustered about as 1.0's
+# tree is (on placement estimates, 7 flops over 77 um, 7 leaf buffers over 256 um, 4 branch buffers over 340 um),
+# and each new parent buffer goes beside the nearest pin of a net of 1.0 that drives parent buffers. New flops so
+# have as many buffer levels as their neighbours (record 027).
+# Leaf clusters span 70 um, not the tree stage's 50 um, since at 50 um the new leaves held 4.4 flops on average and
+# took 60 leaf and 16 branch buffers, at 70 um 5.8 flops and 45 leaf buffers with the same spread (record 027).
 set attach_level 3
 set cluster_size {0 8 1 7 2 4}
 set cluster_diameter {0 70.0 1 130.0 2 300.0}

@@ -44,12 +44,12 @@ def main():
         table.write(toml_list(removed))
         table.write(f"  # {len(registers)} new registers of the patched RTL, new sinks of the clock tree\n")
         table.write(toml_list(registers))
-        table.write(f"  # {len(clock_buffers)} leaf and branch buffers added where no leaf near a new register had room\n")
+        table.write(f"  # {len(clock_buffers)} leaf, branch and parent buffers of the new registers that no nearby leaf had room for\n")
         table.write(toml_list(clock_buffers))
         table.write("]\n")
         table.write('reason = "ECO 1 replaces the fan-in cones of the changed endpoints, so their old cells are removed; '
-                    'its new registers are new clock sinks, and leaf buffers were added where no nearby leaf had fewer '
-                    'than eight sinks"\n')
+                    'its new registers are new clock sinks, and those without room on a nearby leaf got leaf, branch '
+                    'and parent buffers of their own"\n')
     print(f"eco1 frozen: {len(removed)} removed cells, {len(registers)} new registers, "
           f"{len(clock_buffers)} clock buffers")
 

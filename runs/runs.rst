@@ -259,3 +259,12 @@ corner, mode ``func``. Area is the standard-cell area.
      - 0
      - 0
      - 955,561
+   * - 027-eco1-clock-tree
+     - the ECO's clock stage with a tree of its own for new flops, 1.0 and the ECO of ad16ad3
+     - ECO 1 to GDS: clk skew 0.247 ns at slow (pass); kit's Liberty setup -0.078 ns at slow (a hold cell of the repair stage)
+     - -0.078 (kit's Liberty)
+     - -0.152
+     - +0.035 (fast)
+     - 0
+     - 0
+     -
