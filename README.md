@@ -19,30 +19,28 @@ Release 1.1 is release 1.0 with ECO 1, made on 1.0's routed database. ECO 1
 confirms the frame-sync lock on the second corrected word, and mends three
 faults of the released RTL: an APB transfer answered across a core reset
 (DR-27), the lock window closing during the second word's comparison (DR-28)
-and a compared passer dropped when a newer sync replaces it (DR-29). Its
-RTL, model, case and bench changes are the patches in `eco/eco1/`, which
-make applies to a copy in `build/eco1/src/`, since `rtl/` and
-`constraints/` stay as released. Its level in sign-off is `sqa_eco1`
-(`signoff/sqa_eco1.toml`), which includes the same locked limits. What 1.1
-changes is stated in the specification, the interface and the integration
-notes. The picture above is release 1.1's.
+and a lock candidate dropped when a newer sync takes its place before its
+comparison is decided (DR-29). Its RTL, model, case and bench changes are
+the patches in `eco/eco1/`, which make applies to a copy in
+`build/eco1/src/`, since `rtl/` and `constraints/` stay as released. Its
+level in sign-off is `sqa_eco1` (`signoff/sqa_eco1.toml`), which includes
+the same locked limits. What 1.1 changes is stated in the specification, the
+interface and the integration notes. The picture above is release 1.1's
+layout of record 025, before the present patch and clock stage.
 
-Release 1.1 is not signed off and not cut. Record 025 built 1.0 from a clean
-clone of 9ca0cd2 (the released netlist again) and ran the ECO stages of
-f05f3c7 on it in the same build, with sign-off and the own checks started by
-hand with the commands of `make signoff`. So it is not the whole
-`make signoff` of one commit from a clean clone that sign-off asks for, and
-`signoff run signoff/sqa_eco1.toml --release` has not run. In that run
-1.0 ended in SIGNOFF PASS at `sqa` (30 passed, every figure equal to record
-021, the RTL comparison 7 of 7), and the own checks of both layouts beside
-sign-off passed. Of those after it, 1.0's clock trees, current density,
-timing on the kit's Liberty and the RTL comparison's stand-in passed, and
-the ECO's timing on the kit's Liberty passed (setup +0.059 ns, hold
-+0.040 ns). The ECO's `clk` register skew reads 0.325 ns at slow against the
-project's 0.300 ns target, listed in signoff/pending. Sign-off of `sqa_eco1`
-had passed 21 checks (power among them), among them slack, frozen, equivalence, crossings, LVS
-and routing, and was still running its bench, gate-level, mutant, RTL and
-DRC checks when these figures were written.
+Release 1.1 is not signed off and not cut. The last whole `make signoff` of
+one commit from a clean clone that ended, of ad16ad3 (record 026), gave
+SIGNOFF PASS at `sqa` and SIGNOFF OPEN at `sqa_eco1`: 29 checks passed and
+only the RTL comparison was open under its tool row, while the same check
+alone passed 7 of 7; every own check passed but the ECO's `clk` register
+skew (0.325 ns at slow). Since then the ECO 1 patch holds every sync found
+while a lock candidate's comparison is undecided (the rest of DR-29), and the
+ECO's clock stage gives the new flops a tree of their own, which brought the
+skew to 0.247 ns at slow on the patch of ad16ad3 (record 027), though that
+layout missed setup on the kit's Liberty by 0.078 ns at slow through a hold
+cell of the repair stage. The whole `make signoff` of 2f4be24, which carries
+both, had not ended when this was written. `signoff run
+signoff/sqa_eco1.toml --release` has not run.
 
 Release 1.0 is signed off. The whole `make signoff` of commit 6570152 from a
 clean clone ended in SIGNOFF PASS at level `sqa`, with every check of the
@@ -131,12 +129,13 @@ both Liberty revisions (record 025).
 
 Open:
 
-* Release 1.1 is not signed off: record 025 is not one whole `make signoff`
-  of a single commit from a clean clone, and `signoff --release` has not run
-  for `sqa_eco1`. About five hours on this machine with the two levels'
-  sign-off one after the other.
-* ECO 1's setup margin is small: +0.059 ns at slow on the kit's Liberty (revision 0.1.4) with sign-off's
-  parasitics (record 025).
+* Release 1.1 is not signed off: the whole `make signoff` of 2f4be24 had not
+  ended when this was written, and `signoff --release` has not run for
+  `sqa_eco1`. Record 026's whole run took 154 min on this machine.
+* ECO 1's setup margin on the kit's Liberty (revision 0.1.4) is small or
+  missed: +0.059 ns at slow in records 025 and 026, -0.078 ns on record 027's
+  layout through a hold cell that the repair stage placed on a traceback
+  net.
 * An `rst_n` that falls in the last two `pclk` cycles before `pready` can
   still end a write without `pslverr` and undo it afterwards; no
   synchronized design can see that reset in time (specification, section
@@ -150,12 +149,13 @@ Open:
   step before its replacement, the RTL did not take it. Found while the
   `ecc_reads` case was built; the case keeps two steps away from these, and
   the cause was not traced.
-* ECO 1's `clk` register skew reads 0.325 ns at slow against the project's
-  0.300 ns target (record 025; 0.318 ns in record 024, best 0.311 ns in its
-  trials): the flops under the ECO's new branch buffers arrive last. Buffer
-  copies of 1.0's branch buffers made 1.0's registers late instead, and
-  smaller or regrouped branches were no better on estimates (record 024,
-  trials). The row stays in signoff/pending.
+* ECO 1's `clk` register skew read 0.325 ns at slow against the project's
+  0.300 ns target in records 025 and 026, from the load that the clock stage
+  hung on 1.0's branch nets. The clock stage now gives the new flops leaf,
+  branch and parent buffers of their own on 1.0's nets that drive parent
+  buffers, which read 0.247 ns at slow on the patch of ad16ad3 (record 027).
+  The row stays in signoff/pending until a whole run reads the present
+  layout.
 * Release 1.0, the one signed off, locks a wrong sync in the starts whose
   right candidate is missing: about 4% in its specification, 6.1% of
   22,680 starts in the lock-figure run of the patched model, which applies
