@@ -155,11 +155,12 @@ AFTER_SIGNOFF = clock-tree current-density kit-timing
 ECO_AFTER_SIGNOFF = eco1-clock-tree eco1-current-density eco1-kit-timing eco1-views-trial
 ALONE_LAST = rtl-alone eco1-rtl-alone
 SIGNOFF_LEVELS = signoff eco1-signoff
-# Sign-off of the ECO runs with nothing of the project's beside it, once 1.0's level and every check beside the ECO
-# have ended. Its tool runs share its job slots: the bench, coverage, mutant and gate-level builds take four each,
-# and the RTL comparison's search for merged registers, which has a fixed time, waits for a free slot for each of its
-# solver runs. Twenty slots leave four free with four such builds at once.
-ECO_SIGNOFF_JOBS = 20
+# Sign-off's tool runs share its job slots: the bench, coverage, mutant and gate-level builds take four each, and the
+# RTL comparison's search for merged registers, which has a fixed time, waits for a free slot for each of its solver
+# runs. Twenty slots leave four free with four such builds at once; with six, 1.0's comparison failed beside the ECO
+# stages in record 028 (1,024 registers read as differing). The ECO's sign-off runs with nothing of the project's
+# beside it, once 1.0's level and every check beside the ECO have ended.
+SIGNOFF_JOBS = 20
 OUTCOME = $(CHECK)/outcome
 # run each named check into its log and record its exit status
 run_checks = for check in $(1); do $(MAKE) $$check $(SIGNOFF_CHECKS) > $(OUTCOME)/$$check.log 2>&1; echo $$? > $(OUTCOME)/$$check; done
@@ -192,13 +193,13 @@ signoff: build/sky130/synth.v
 	$(MAKE) eco1-synth eco1-sky130 > $(OUTCOME)/eco1-sources.log 2>&1 & sources=$$!; \
 	$(MAKE) $(BUILD)/final.gds $(BUILD)/final.png || { wait; exit 1; }; \
 	for check in $(BESIDE_SIGNOFF); do ( $(call run_checks,$$check) ) & done; \
-	( signoff run signoff/sqa.toml -j 6 --out $(SIGNOFF_OUT) > $(OUTCOME)/signoff.log 2>&1; \
+	( signoff run signoff/sqa.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(OUTCOME)/signoff.log 2>&1; \
 	  echo $$? > $(OUTCOME)/signoff; $(call run_checks,$(AFTER_SIGNOFF)) ) & level=$$!; \
 	wait $$sources || { tail -40 $(OUTCOME)/eco1-sources.log; wait; exit 1; }; \
 	$(MAKE) eco1 eco1-views digests || { wait; exit 1; }; \
 	for check in $(ECO_BESIDE_SIGNOFF); do ( $(call run_checks,$$check) ) & done; \
 	wait; \
-	signoff run signoff/sqa_eco1.toml -j $(ECO_SIGNOFF_JOBS) --record --out $(ECO_SIGNOFF_OUT) > $(OUTCOME)/eco1-signoff.log 2>&1; \
+	signoff run signoff/sqa_eco1.toml -j $(SIGNOFF_JOBS) --record --out $(ECO_SIGNOFF_OUT) > $(OUTCOME)/eco1-signoff.log 2>&1; \
 	echo $$? > $(OUTCOME)/eco1-signoff; \
 	wait
 	-tail -n 3 $(OUTCOME)/signoff.log $(OUTCOME)/eco1-signoff.log
