@@ -157,9 +157,9 @@ ALONE_LAST = rtl-alone eco1-rtl-alone
 SIGNOFF_LEVELS = signoff eco1-signoff
 # Sign-off's tool runs share its job slots: the bench, coverage, mutant and gate-level builds take four each, and the
 # RTL comparison's search for merged registers, which has a fixed time, waits for a free slot for each of its solver
-# runs. Twenty slots leave four free with four such builds at once; with six, 1.0's comparison failed beside the ECO
-# stages in record 028 (1,024 registers read as differing). The ECO's sign-off runs with nothing of the project's
-# beside it, once 1.0's level and every check beside the ECO have ended.
+# runs. In record 028 the ECO's sign-off with 20 slots and nothing beside it passed the comparison (7 of 7), while
+# 1.0's with 6 slots beside the ECO stages read 1,024 registers as differing. The ECO's sign-off runs once 1.0's
+# level and every check beside the ECO have ended.
 SIGNOFF_JOBS = 20
 OUTCOME = $(CHECK)/outcome
 # run each named check into its log and record its exit status

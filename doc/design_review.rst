@@ -362,12 +362,14 @@ status gives the last result of the test or run.
      - ``test=ecc_early``, cases ``ecc_replaced`` (second word one to four
        steps and first word zero to three steps before the replacing sync),
        ``ecc_entry`` (second word one to six steps before the sync that
-       replaces the retry's candidate) and ``ecc_reads`` (first word from six
-       steps before its sync is complete to the step after, the sync
-       replaced while its reads are outstanding)
+       replaces the retry's candidate), ``ecc_held`` (the right sync found
+       one to three steps after the first word, held, and locked) and
+       ``ecc_reads`` (first word from six steps before its sync is complete
+       to the step after, the sync replaced while its reads are outstanding)
      - ``ecc_replaced`` fails on the RTL without a held sync (``STATUS``
        0x121, ``ERR_LOCK`` 0x3F00 and 0); ``ecc_entry`` and ``ecc_reads``
        fail on the RTL that holds a sync only while a word is counted or its
        result selected (``STATUS`` 0x21 where 0x61 is due in runs 1 to 4;
        ``ERR_LOCK`` 0x3F03 to 0x3F07 where 0x3F00 is due in all seven runs);
-       all three pass on the patched RTL
+       all four pass on the patched RTL; ``ecc_held`` fails when a held sync
+       enters with the position of the step it enters in (no lock)

@@ -268,3 +268,12 @@ corner, mode ``func``. Area is the standard-cell area.
      - 0
      - 0
      -
+   * - 028-whole-signoff
+     - 2f4be24, whole make signoff from a clean clone
+     - SIGNOFF PASS at sqa_eco1 (30 passed, RTL comparison 7 of 7); SIGNOFF FAIL at sqa, only the RTL comparison beside the ECO stages (passes alone, 7 of 7); every own check passes, the ECO's clk skew 0.263 ns
+     - +0.299 (sign-off), +0.025 (kit's Liberty)
+     - 0
+     - +0.067 (sign-off), +0.029 (fast, kit's Liberty)
+     - 0
+     - 0
+     - 963,067

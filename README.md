@@ -11,7 +11,7 @@ passes through with two pipeline registers. The block is built flat on IHP
 SG13G2 at 115 MHz with seven SRAM macros, and the same RTL is synthesized on
 sky130 as a reference.
 
-![routed layout of release 1.1](runs/025-eco1.png)
+![routed layout of release 1.1](runs/028-eco1.png)
 
 ## Releases
 
@@ -26,21 +26,20 @@ the patches in `eco/eco1/`, which make applies to a copy in
 level in sign-off is `sqa_eco1` (`signoff/sqa_eco1.toml`), which includes
 the same locked limits. What 1.1 changes is stated in the specification, the
 interface and the integration notes. The picture above is release 1.1's
-layout of record 025, before the present patch and clock stage.
+layout of record 028.
 
-Release 1.1 is not signed off and not cut. The last whole `make signoff` of
-one commit from a clean clone that ended, of ad16ad3 (record 026), gave
-SIGNOFF PASS at `sqa` and SIGNOFF OPEN at `sqa_eco1`: 29 checks passed and
-only the RTL comparison was open under its tool row, while the same check
-alone passed 7 of 7; every own check passed but the ECO's `clk` register
-skew (0.325 ns at slow). Since then the ECO 1 patch holds every sync found
-while a lock candidate's comparison is undecided (the rest of DR-29), and the
-ECO's clock stage gives the new flops a tree of their own, which brought the
-skew to 0.247 ns at slow on the patch of ad16ad3 (record 027), though that
-layout missed setup on the kit's Liberty by 0.078 ns at slow through a hold
-cell of the repair stage. The whole `make signoff` of 2f4be24, which carries
-both, had not ended when this was written. `signoff run
-signoff/sqa_eco1.toml --release` has not run.
+Release 1.1 is not signed off and not cut. The whole `make signoff` of
+2f4be24 from a clean clone (record 028, 196 min) ended in SIGNOFF PASS at
+`sqa_eco1`, 30 checks passed with the RTL comparison 7 of 7, and every own
+check of both layouts passed, the ECO's `clk` register skew at 0.263 ns at
+slow among them. At `sqa` the same run ended in SIGNOFF FAIL: 1.0's
+sign-off, run with 6 job slots beside the ECO stages, failed only its RTL
+comparison, the fault of the command that signoff/pending lists as `sqa:rtl`
+again, while the comparison alone passed 7 of 7 on the same build; record
+026 had passed it within the whole run on the same netlist. `make signoff`
+now gives 1.0's sign-off 20 slots, as the ECO's had; that has not run.
+`signoff run signoff/sqa_eco1.toml --release` has not run. Case `ecc_held`
+of the bench came after that run (0c8d0b7) and changes no layout.
 
 Release 1.0 is signed off. The whole `make signoff` of commit 6570152 from a
 clean clone ended in SIGNOFF PASS at level `sqa`, with every check of the
@@ -53,25 +52,29 @@ picture is `runs/021-final.png`.
 
 ## Release 1.1 targets and results
 
-Figures come from record 025 (1.0 from 9ca0cd2, the ECO stages and sign-off
-of `sqa_eco1` at f05f3c7), against release 1.0's of record 021. Slack on the
-kit's Liberty is from `make eco1-kit-timing` with sign-off's parasitics.
+Figures come from record 028 (the whole `make signoff` of 2f4be24), against
+release 1.0's of record 021. Slack on the kit's Liberty is from
+`make eco1-kit-timing` with sign-off's parasitics.
 
-| Item | Target | 1.0 (record 021) | 1.1 (record 025) |
+| Item | Target | 1.0 (record 021) | 1.1 (record 028) |
 |---|---|---|---|
-| Setup at the slow corner with OCV, sign-off | no negative slack at 8.695 ns | +0.272 ns | pass (figure with the run's end) |
-| Setup at slow on the kit's Liberty (0.1.4), sign-off's parasitics | no negative slack | +0.024 ns | +0.059 ns |
-| Hold, all corners, sign-off | no violation | +0.070 ns | pass |
-| Hold at fast on the kit's Liberty | no violation | +0.035 ns | +0.040 ns |
+| Setup at the slow corner with OCV, sign-off | no negative slack at 8.695 ns | +0.272 ns | +0.299 ns |
+| Setup at slow on the kit's Liberty (0.1.4), sign-off's parasitics | no negative slack | +0.024 ns | +0.025 ns |
+| Hold, all corners, sign-off | no violation | +0.070 ns | +0.067 ns |
+| Hold at fast on the kit's Liberty | no violation | +0.035 ns | +0.029 ns |
 | Wrong lock, right candidate missing (model, bit error rate 1.1e-3) | at most 0.1% | 1,389 of 22,680 starts (6.1%) | 2 of 22,680 (0.009%, 95% bound 0.028%) |
 | Right lock lost against 1.0's rule (model) | at most 0.05% | | 1 of 22,232 (0.004%, 95% bound 0.021%) |
-| APB transfer across `rst_n` (DR-27) | `pslverr` or the register's value | 53 of 220 reads, 44 of 220 writes wrong | 0 of 340 and 0 of 340 |
-| Cells without fill | | 53,566 | 58,299 |
-| Cells added, removed by the ECO | unchanged cells not moved | | 10,023 by the cone stage, 5,947 removed |
-| Frozen ports, pins, outline, placement and clock tree | kept, except the listed changes | | pass (5,955 placement and 382 clock-tree changes listed) |
-| `clk` register skew (project target) | 0.300 ns | 0.209 ns slow | 0.325 ns slow (missed, listed), 0.207 typ, 0.151 fast |
-| Equivalence, crossings, LVS, routing, antennas | pass | pass | pass |
-| Own checks beside sign-off | pass | pass | pass: floorplan and scan targets, scan shift, four-state reset, sky130 against IHP, cone equivalence (15,219 endpoints), lock figures |
+| APB transfer across `rst_n` (DR-27) | `pslverr` or the register's value | 53 of 220 reads, 44 of 220 writes wrong | 0 of 340 and 0 of 340 (record 025) |
+| Synthesized cells | | 44,231 | 47,874 |
+| Cells without fill | | 53,566 | 58,653 |
+| Cells added, removed by the ECO | unchanged cells not moved | | 10,353 by the cone stage, 5,947 removed |
+| Frozen ports, pins, outline, placement and clock tree | kept, except the listed changes | | pass (5,955 placement and 438 clock-tree changes listed) |
+| `clk` register skew (project target) | 0.300 ns | 0.209 ns slow | 0.263 ns slow, 0.166 typ, 0.129 fast |
+| Power at the workload | | 86.2 mW | 88.4 mW |
+| Equivalence, crossings, LVS, routing, antennas, DRC | pass | pass | pass |
+| RTL against the final netlist | equal | equal | equal, 7 of 7 in sign-off and alone |
+| Bench, gate-level runs, mutants | pass | pass | 16 of 16, 24 of 24, 2 of 2 |
+| Own checks | pass | pass | pass: floorplan and scan targets, scan shift, four-state reset, sky130 against IHP, cone equivalence (15,335 endpoints), lock figures, clock trees, current density, kit timing, views trial, RTL comparison alone |
 
 ## Release 1.0 targets and results
 
@@ -124,18 +127,22 @@ ECO stage and the hand-off views driven by `make`, sign-off of release 1.0
 model, case and bench patches with the repairs of DR-27 to DR-29 and their
 tests, the lock figures, the documents, the design review rows DR-21 to
 DR-29, the ECO's stages from the cone replacement to GDS driven by
-`make eco1`, and ECO 1's setup and hold on sign-off's parasitics and on
-both Liberty revisions (record 025).
+`make eco1`, ECO 1's setup and hold on sign-off's parasitics and on both
+Liberty revisions, its `clk` register skew, and SIGNOFF PASS at `sqa_eco1`
+with every own check passing in the whole run of 2f4be24 (record 028).
 
 Open:
 
-* Release 1.1 is not signed off: the whole `make signoff` of 2f4be24 had not
-  ended when this was written, and `signoff --release` has not run for
-  `sqa_eco1`. Record 026's whole run took 154 min on this machine.
-* ECO 1's setup margin on the kit's Liberty (revision 0.1.4) is small or
-  missed: +0.059 ns at slow in records 025 and 026, -0.078 ns on record 027's
-  layout through a hold cell that the repair stage placed on a traceback
-  net.
+* Release 1.1 is not signed off: the whole run of 2f4be24 (record 028)
+  passed at `sqa_eco1` but failed at `sqa` on the RTL comparison's listed
+  fault, so the whole `make signoff` of one commit with SIGNOFF PASS at both
+  levels is still to come, and `signoff --release` has not run for
+  `sqa_eco1`. The whole run took 196 min on this machine.
+* ECO 1's setup margin on the kit's Liberty (revision 0.1.4) is small:
+  +0.025 ns at slow (record 028). On record 027's layout a hold cell of the
+  repair stage on a traceback net cost 0.078 ns there; a setup margin on the
+  hold repair moved it, and gave the same netlist on record 028's layout, so
+  it was not adopted.
 * An `rst_n` that falls in the last two `pclk` cycles before `pready` can
   still end a write without `pslverr` and undo it afterwards; no
   synchronized design can see that reset in time (specification, section
@@ -149,13 +156,6 @@ Open:
   step before its replacement, the RTL did not take it. Found while the
   `ecc_reads` case was built; the case keeps two steps away from these, and
   the cause was not traced.
-* ECO 1's `clk` register skew read 0.325 ns at slow against the project's
-  0.300 ns target in records 025 and 026, from the load that the clock stage
-  hung on 1.0's branch nets. The clock stage now gives the new flops leaf,
-  branch and parent buffers of their own on 1.0's nets that drive parent
-  buffers, which read 0.247 ns at slow on the patch of ad16ad3 (record 027).
-  The row stays in signoff/pending until a whole run reads the present
-  layout.
 * Release 1.0, the one signed off, locks a wrong sync in the starts whose
   right candidate is missing: about 4% in its specification, 6.1% of
   22,680 starts in the lock-figure run of the patched model, which applies
@@ -168,9 +168,12 @@ Open:
 * The block is about 62% over the 33,000-cell estimate when placed in 1.0
   (53,600 cells); the error counter alone is about 11,000 cells, and ECO 1
   adds about 3,000.
-* Three mutants of 1.0's second draw survive (record 017), and one of the
-  patched RTL's control draw (`lock_count` stuck at 1 in the sync search,
-  19 of 20 killed).
+* Three mutants of 1.0's second draw survive (record 017). In record 028's
+  sign-off four of the patched RTL's survived: `u_regs.answering` never
+  reset, `step && !wait_over` inverted in the sync search's
+  `window_closing`, `lock_count` stuck at 1 of the control draw, and the
+  held position stuck out of `store_position`, which case `ecc_held` now
+  kills (local bench build). The other three have no better test yet.
 * A flush of the detector after `fe_valid` stops is not built; a measurement
   ends with `COMMAND.err_stop` and the last steps' bits are not compared
   (DR-16).
@@ -183,8 +186,8 @@ Open:
   +0.272 ns). The ECO 1 stages time each corner on both revisions and
   repair the worse, and `make kit-timing` and `make eco1-kit-timing` time
   the finished databases on the kit's revision: release 1.0
-  reads +0.024 ns setup and +0.035 ns hold there, release 1.1 +0.059 and
-  +0.040 ns (record 025).
+  reads +0.024 ns setup and +0.035 ns hold there, release 1.1 +0.025 and
+  +0.029 ns (record 028).
 * The 1.0 flow repeats byte for byte on one machine, but a run on a second
   machine of the same kind departed after the route stage's global-route
   repair (record 022). The first departing step and its cause were not
@@ -232,8 +235,9 @@ Its RTL comparison is listed in signoff/pending as a fault of the command
 at `sqa_eco1`: its search for registers that synthesis merged has a fixed
 time, and each of its solver runs waits for one of the run's job slots,
 which sign-off's own bench, coverage, mutant and gate-level builds fill, so
-in a whole run it can drop pairings that it finds alone (record 026).
-`make signoff` runs the ECO's sign-off with 20 slots and nothing of the
+in a whole run it can drop pairings that it finds alone (records 026 and
+028), at `sqa_eco1` and at `sqa`, where it is listed too. `make signoff`
+runs both levels' sign-off with 20 slots, the ECO's with nothing of the
 project's beside it, and then the comparison alone at both levels
 (`make rtl-alone`, `make eco1-rtl-alone`); each target fails unless the
 check's own status in its report is pass.
