@@ -156,6 +156,11 @@ Open:
   step before its replacement, the RTL did not take it. Found while the
   `ecc_reads` case was built; the case keeps two steps away from these, and
   the cause was not traced.
+* The model decides each comparison within its step and has no queue of
+  held syncs. Where two or more syncs are found while a first word waits for
+  its candidates' reads and the second word is taken in the step after the
+  decision, the RTL still holds the later syncs and keeps a passer that the
+  model drops. This was found by reading the two; no case covers it.
 * Release 1.0, the one signed off, locks a wrong sync in the starts whose
   right candidate is missing: about 4% in its specification, 6.1% of
   22,680 starts in the lock-figure run of the patched model, which applies
