@@ -149,7 +149,10 @@ alone, every other row pass.
 CI
 --
 
-Not run on this commit.
+``bash .ci/run`` on a clean clone of 2c5f246 (this record's commit, with
+case ``ecc_held``) with an empty ``HOME`` passed in 23 min 29 s: the flow
+checks, the function checks (562 s) and ECO 1's bench, 16 of 16 with
+``ecc_held`` in run ``ecc_early`` (1,408 s).
 
 Unchecked
 ---------
@@ -157,5 +160,5 @@ Unchecked
 * No ``signoff --release`` for either level.
 * 1.0's sign-off with 20 job slots beside the ECO stages (the present
   ``make signoff``) has not run.
-* Sign-off's bench with case ``ecc_held`` ran after the record's run, in
-  ``make eco1-bench`` (below, if it ended).
+* Case ``ecc_held`` ran in sign-off's bench (CI above), not in a whole
+  ``make signoff``.

@@ -39,7 +39,8 @@ again, while the comparison alone passed 7 of 7 on the same build; record
 026 had passed it within the whole run on the same netlist. `make signoff`
 now gives 1.0's sign-off 20 slots, as the ECO's had; that has not run.
 `signoff run signoff/sqa_eco1.toml --release` has not run. Case `ecc_held`
-of the bench came after that run (0c8d0b7) and changes no layout.
+of the bench came after that run (0c8d0b7) and changes no layout; sign-off's
+bench passed 16 of 16 with it in the CI run of 2c5f246.
 
 Release 1.0 is signed off. The whole `make signoff` of commit 6570152 from a
 clean clone ended in SIGNOFF PASS at level `sqa`, with every check of the
