@@ -139,15 +139,15 @@ views-trial: views
 
 # sign-off: 1.0 and ECO 1 from their sources to GDS, the sky130 references, the signoff command at both levels, the
 # ECO's hand-off views and the own checks of both layouts
-# The run is a pipeline, so that it ends within a working day: the ECO's sources are synthesized beside 1.0's layout
-# stages; 1.0's sign-off (six jobs) and its own checks run beside the ECO's layout stages, as in record 025, where
-# the RTL comparison passed with the ECO stages beside it; the ECO's sign-off starts only when 1.0's has ended, since
-# side by side, in record 024, the RTL comparison of each ran out of its fixed time. The clock trees, current density,
-# kit timing and the views trial read sign-off's parasitics and run after the sign-off of their level, and the RTL
-# comparison of each level alone runs last, with nothing beside it. Every check runs whatever the others give. 1.0's
-# sign-off compares its figures with the record, and the ECO's renews its own. The target fails when a build stage
-# fails, when a sign-off run fails (an OPEN verdict, with every miss listed, is not a failure) or when an own check
-# fails whose name is not listed in signoff/pending.
+# The layout stages are a pipeline: the ECO's sources are synthesized beside 1.0's layout stages, and 1.0's own checks
+# run beside the ECO's layout stages. The two sign-off runs each run alone, 1.0's once every layout stage and every
+# check beside them has ended, the ECO's after it: the RTL comparison's search for merged registers has a fixed time,
+# and beside other work it ran out of it (record 024 with both levels side by side, record 028 with 1.0's beside the
+# ECO stages). The clock trees, current density, kit timing and the views trial read sign-off's parasitics and run
+# after the sign-off of their level, and the RTL comparison of each level alone runs last. Every check runs whatever
+# the others give. 1.0's sign-off compares its figures with the record, and the ECO's renews its own. The target fails
+# when a build stage fails, when a sign-off run fails (an OPEN verdict, with every miss listed, is not a failure) or
+# when an own check fails whose name is not listed in signoff/pending.
 SIGNOFF_CHECKS = CHECK_DB=$(BUILD)/final.odb CHECK_NETLIST=$(BUILD)/final.v
 BESIDE_SIGNOFF = ci-floorplan check-reset check-scan check-kits check-histogram
 ECO_BESIDE_SIGNOFF = eco1-floorplan eco1-check-reset eco1-check-scan eco1-check-kits eco1-equiv eco1-lock-figures
@@ -156,10 +156,9 @@ ECO_AFTER_SIGNOFF = eco1-clock-tree eco1-current-density eco1-kit-timing eco1-vi
 ALONE_LAST = rtl-alone eco1-rtl-alone
 SIGNOFF_LEVELS = signoff eco1-signoff
 # Sign-off's tool runs share its job slots: the bench, coverage, mutant and gate-level builds take four each, and the
-# RTL comparison's search for merged registers, which has a fixed time, waits for a free slot for each of its solver
-# runs. In record 028 the ECO's sign-off with 20 slots and nothing beside it passed the comparison (7 of 7), while
-# 1.0's with 6 slots beside the ECO stages read 1,024 registers as differing. The ECO's sign-off runs once 1.0's
-# level and every check beside the ECO have ended.
+# RTL comparison's search, which has a fixed time, waits for a free slot for each of its solver runs. In record 028
+# the ECO's sign-off with 20 slots and nothing beside it passed the comparison (7 of 7), while 1.0's with 6 slots
+# beside the ECO stages read 1,024 registers as differing.
 SIGNOFF_JOBS = 20
 OUTCOME = $(CHECK)/outcome
 # run each named check into its log and record its exit status
@@ -193,12 +192,13 @@ signoff: build/sky130/synth.v
 	$(MAKE) eco1-synth eco1-sky130 > $(OUTCOME)/eco1-sources.log 2>&1 & sources=$$!; \
 	$(MAKE) $(BUILD)/final.gds $(BUILD)/final.png || { wait; exit 1; }; \
 	for check in $(BESIDE_SIGNOFF); do ( $(call run_checks,$$check) ) & done; \
-	( signoff run signoff/sqa.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(OUTCOME)/signoff.log 2>&1; \
-	  echo $$? > $(OUTCOME)/signoff; $(call run_checks,$(AFTER_SIGNOFF)) ) & level=$$!; \
 	wait $$sources || { tail -40 $(OUTCOME)/eco1-sources.log; wait; exit 1; }; \
 	$(MAKE) eco1 eco1-views digests || { wait; exit 1; }; \
 	for check in $(ECO_BESIDE_SIGNOFF); do ( $(call run_checks,$$check) ) & done; \
 	wait; \
+	signoff run signoff/sqa.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(OUTCOME)/signoff.log 2>&1; \
+	echo $$? > $(OUTCOME)/signoff; \
+	$(call run_checks,$(AFTER_SIGNOFF)); \
 	signoff run signoff/sqa_eco1.toml -j $(SIGNOFF_JOBS) --record --out $(ECO_SIGNOFF_OUT) > $(OUTCOME)/eco1-signoff.log 2>&1; \
 	echo $$? > $(OUTCOME)/eco1-signoff; \
 	wait
