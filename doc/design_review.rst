@@ -7,8 +7,9 @@ at the first synthesis, DR-14 by the ``test_mode`` run and DR-15 to DR-20 in a
 second review of the plan. DR-21 to DR-26 come from the review of ECO 1, the
 lock confirmed on the second corrected word, which read the requirements and
 the plan with its ECO 1 section. DR-27 to DR-29 were found in release 1.1's
-RTL before it was cut and are mended in the ECO 1 patch. Every fix is part of the *Signal quality analyzer
-specification*. ``test=NAME`` is a run of the top-level testbench, and the
+RTL before it was cut and are mended in the ECO 1 patch. DR-30 was found in
+the patched RTL after the sign-off run of record 029 and is not mended. Every
+fix is part of the *Signal quality analyzer specification*. ``test=NAME`` is a run of the top-level testbench, and the
 status gives the last result of the test or run.
 
 .. list-table::
@@ -373,3 +374,28 @@ status gives the last result of the test or run.
        ``ERR_LOCK`` 0x3F03 to 0x3F07 where 0x3F00 is due in all seven runs);
        all four pass on the patched RTL; ``ecc_held`` fails when a held sync
        enters with the position of the step it enters in (no lock)
+   * - DR-30
+     - The first word's ``ecc_ready`` is a register loaded from the store of
+       its cycle, so in step s it tells whether a candidate was complete in
+       step s - 1. When the only complete candidate completes in step s and
+       the fifth newer sync replaces it in step s + 1, a first word offered
+       by step s is taken in step s + 1 with no candidate chosen and kept as
+       one that passed on none: the second word is not taken, and the lock
+       fails with ``ERR_LOCK`` 0x3F03 where 0x3F00 is due. When a sync
+       entering in step s replaces the last complete candidate, a first word
+       offered in step s is taken with no candidate compared, while the
+       specification holds ``ecc_ready`` low until the next candidate is
+       complete; that lock ends the same, but its window starts earlier.
+     - minor
+     - Not made. Either ``ecc_ready`` for the first word follows the store
+       of the next step (the buffer write and a sync entering in it), or the
+       specification and the model take the store of the step before and
+       keep a word taken with no candidate.
+     - a case of ``ecc_reads``' shape (seed 251) with two runs: the sync
+       complete in step 4163 and replaced in 4164 with the first word
+       offered in 4163, and the last complete candidate replaced in step
+       9640 with the word offered in that step; run on a local Verilator
+       build of the bench, and not part of the bench
+     - fails on the patched RTL (``ERR_LOCK`` 0x3F03 where 0x3F00 is due;
+       a word taken in step 9640, three steps before the model takes it);
+       open
