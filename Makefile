@@ -166,9 +166,9 @@ run_checks = for check in $(1); do $(MAKE) $$check $(SIGNOFF_CHECKS) > $(OUTCOME
 .PHONY: eco1-views eco1-views-trial rtl-alone eco1-rtl-alone
 
 # sign-off's RTL comparison of 1.0 alone on the same build, after the whole run
-# With both levels' sign-off and the own checks side by side, its search for merged registers can run out of its
-# fixed time and drop every pairing, so it stands in while that is listed in signoff/pending. The run itself ends
-# OPEN under that row whatever the comparison finds, so the target judges the check's own status in its report.
+# Beside other work its search for merged registers can run out of its fixed time and drop every pairing (records
+# 026 and 028), so the comparison runs once more with nothing beside it. A run under a pending row for the check
+# ends OPEN whatever the comparison finds, so the target judges the check's own status in its report.
 check_status_bad = python3 scripts/check_status.py tests/cases/check_status_open.json rtl | grep -q "^CHECK STATUS FAIL: 1 of 1 not passed"
 rtl-alone:
 	signoff run signoff/sqa.toml --only rtl -j 4 --out build/signoff/rtl
