@@ -277,3 +277,12 @@ corner, mode ``func``. Area is the standard-cell area.
      - 0
      - 0
      - 963,067
+   * - 029-whole-signoff
+     - 2b3336c, whole make signoff from a clean clone
+     - SIGNOFF PASS at sqa and sqa_eco1 (30 passed each, each level's sign-off alone), every own check passes; every checkpoint equal to record 028's
+     - +0.299 (sign-off), +0.025 (kit's Liberty)
+     - 0
+     - +0.067 (sign-off), +0.029 (fast, kit's Liberty)
+     - 0
+     - 0
+     - 963,067

@@ -26,21 +26,19 @@ the patches in `eco/eco1/`, which make applies to a copy in
 level in sign-off is `sqa_eco1` (`signoff/sqa_eco1.toml`), which includes
 the same locked limits. What 1.1 changes is stated in the specification, the
 interface and the integration notes. The picture above is release 1.1's
-layout of record 028.
+layout of record 028, which record 029 repeats byte for byte.
 
-Release 1.1 is not signed off and not cut. The whole `make signoff` of
-2f4be24 from a clean clone (record 028, 196 min) ended in SIGNOFF PASS at
-`sqa_eco1`, 30 checks passed with the RTL comparison 7 of 7, and every own
-check of both layouts passed, the ECO's `clk` register skew at 0.263 ns at
-slow among them. At `sqa` the same run ended in SIGNOFF FAIL: 1.0's
-sign-off, run with 6 job slots beside the ECO stages, failed only its RTL
-comparison, the fault of the command that signoff/pending lists as `sqa:rtl`
-again, while the comparison alone passed 7 of 7 on the same build; record
-026 had passed it within the whole run on the same netlist. `make signoff`
-now gives 1.0's sign-off 20 slots, as the ECO's had; that has not run.
-`signoff run signoff/sqa_eco1.toml --release` has not run. Case `ecc_held`
-of the bench came after that run (0c8d0b7) and changes no layout; sign-off's
-bench passed 16 of 16 with it in the CI run of 2c5f246.
+Release 1.1 is signed off. The whole `make signoff` of 2b3336c from a clean
+clone (record 029, 200 min) ended in SIGNOFF PASS at both levels, `sqa` and
+`sqa_eco1`, with every own check of both layouts passing, and every
+checkpoint of both layouts has the digest of record 028's. Later commits
+change no layout: two tests of the bench patch (40e872e), DR-30, a fault of
+the first word's `ecc_ready` found after the run and not mended, an empty
+signoff/pending and the record. `signoff run signoff/sqa_eco1.toml
+--release` on the run's build at f7e58ca, with the ECO's sources applied
+again from that commit's patches, ended in SIGNOFF PASS, 31 passed; 1.0's
+level passed its release run in record 021, on the same netlist. No tag of
+release 1.1 is part of this repository.
 
 Release 1.0 is signed off. The whole `make signoff` of commit 6570152 from a
 clean clone ended in SIGNOFF PASS at level `sqa`, with every check of the
@@ -53,11 +51,12 @@ picture is `runs/021-final.png`.
 
 ## Release 1.1 targets and results
 
-Figures come from record 028 (the whole `make signoff` of 2f4be24), against
-release 1.0's of record 021. Slack on the kit's Liberty is from
+Figures come from record 029 (the whole `make signoff` of 2b3336c), whose
+layouts equal record 028's checkpoint by checkpoint, against release 1.0's
+of record 021. Slack on the kit's Liberty is from
 `make eco1-kit-timing` with sign-off's parasitics.
 
-| Item | Target | 1.0 (record 021) | 1.1 (record 028) |
+| Item | Target | 1.0 (record 021) | 1.1 (record 029) |
 |---|---|---|---|
 | Setup at the slow corner with OCV, sign-off | no negative slack at 8.695 ns | +0.272 ns | +0.299 ns |
 | Setup at slow on the kit's Liberty (0.1.4), sign-off's parasitics | no negative slack | +0.024 ns | +0.025 ns |
@@ -129,18 +128,13 @@ model, case and bench patches with the repairs of DR-27 to DR-29 and their
 tests, the lock figures, the documents, the design review rows DR-21 to
 DR-29, the ECO's stages from the cone replacement to GDS driven by
 `make eco1`, ECO 1's setup and hold on sign-off's parasitics and on both
-Liberty revisions, its `clk` register skew, and SIGNOFF PASS at `sqa_eco1`
-with every own check passing in the whole run of 2f4be24 (record 028).
+Liberty revisions, its `clk` register skew, and SIGNOFF PASS at both levels
+with every own check passing in the whole run of 2b3336c (record 029).
 
 Open:
 
-* Release 1.1 is not signed off: the whole run of 2f4be24 (record 028)
-  passed at `sqa_eco1` but failed at `sqa` on the RTL comparison's listed
-  fault, so the whole `make signoff` of one commit with SIGNOFF PASS at both
-  levels is still to come, and `signoff --release` has not run for
-  `sqa_eco1`. The whole run took 196 min on this machine.
 * ECO 1's setup margin on the kit's Liberty (revision 0.1.4) is small:
-  +0.025 ns at slow (record 028). On record 027's layout a hold cell of the
+  +0.025 ns at slow (records 028 and 029). On record 027's layout a hold cell of the
   repair stage on a traceback net cost 0.078 ns there; a setup margin on the
   hold repair moved it, and gave the same netlist on record 028's layout, so
   it was not adopted.
@@ -148,15 +142,18 @@ Open:
   still end a write without `pslverr` and undo it afterwards; no
   synchronized design can see that reset in time (specification, section
   Clock-domain crossings). The bench's sweep checks that rule at its points.
-* The model takes a lock word in the step that the specification gives, and
-  the RTL's `ecc_ready` for the first word was seen to differ from it by one
-  or two steps where a candidate completes as the syncs of its own data
-  replace it: with the first word offered 3 steps before the candidate was
-  complete and after the fourth newer sync, the RTL took it 2 steps before
-  the model; offered in the step in which the candidate was complete, one
-  step before its replacement, the RTL did not take it. Found while the
-  `ecc_reads` case was built; the case keeps two steps away from these, and
-  the cause was not traced.
+* DR-30 (*Design review*) is not mended: the first word's `ecc_ready` is
+  loaded from the store of its own cycle, so it follows the store of the
+  step before. When the only complete candidate is replaced in the step
+  after it completes, a first word offered by that step is taken a step
+  late with no candidate compared, the second word is never taken and the
+  lock fails (`ERR_LOCK` 0x3F03 where 0x3F00 is due); a first word offered
+  as the last complete candidate is replaced is taken three steps before
+  the model takes it. A case of `ecc_reads`' shape fails on the patched RTL
+  in a local build of the bench; it is not part of the bench (record 029).
+* The bench counts a word taken in a step cycle one step ahead, so its
+  check of the taking step lets the RTL take a corrected word up to two
+  steps before the model without an error (record 029).
 * The model decides each comparison within its step and has no queue of
   held syncs. Where two or more syncs are found while a first word waits for
   its candidates' reads and the second word is taken in the step after the
@@ -174,12 +171,19 @@ Open:
 * The block is about 62% over the 33,000-cell estimate when placed in 1.0
   (53,600 cells); the error counter alone is about 11,000 cells, and ECO 1
   adds about 3,000.
-* Three mutants of 1.0's second draw survive (record 017). In record 028's
-  sign-off four of the patched RTL's survived: `u_regs.answering` never
-  reset, `step && !wait_over` inverted in the sync search's
-  `window_closing`, `lock_count` stuck at 1 of the control draw, and the
-  held position stuck out of `store_position`, which case `ecc_held` now
-  kills (local bench build). The other three have no better test yet.
+* Three mutants of 1.0's second draw survive (record 017). Two of the
+  patched RTL's survive sign-off's mutant check in the release run of
+  record 029, which caught `step && !wait_over` inverted in the sync
+  search's `window_closing` with case `ecc_window`'s idle cycles (40e872e).
+  `u_regs.answering` never reset survives: the register then loads the
+  cleared `responding` at the first `clk` edge of any reset, and only a
+  pulse between two edges in `test_mode`, below the specification's 40 ns,
+  could show it (reasoning, not proved). The bench's new `presetn` sweep in
+  run `reset_apb` kills the RTL change that keeps `answering` through a
+  reset, in a local build. `lock_count` stuck at 1 of the control draw was
+  proved equivalent at the outputs of `sqa_errors` by k-induction with
+  strengthening invariants; that proof's scripts are not in the
+  repository.
 * A flush of the detector after `fe_valid` stops is not built; a measurement
   ends with `COMMAND.err_stop` and the last steps' bits are not compared
   (DR-16).
@@ -193,7 +197,7 @@ Open:
   repair the worse, and `make kit-timing` and `make eco1-kit-timing` time
   the finished databases on the kit's revision: release 1.0
   reads +0.024 ns setup and +0.035 ns hold there, release 1.1 +0.025 and
-  +0.029 ns (record 028).
+  +0.029 ns (records 028 and 029).
 * The 1.0 flow repeats byte for byte on one machine, but a run on a second
   machine of the same kind departed after the route stage's global-route
   repair (record 022). The first departing step and its cause were not
@@ -237,14 +241,12 @@ under `$PDK_ROOT`, OpenROAD-flow-scripts' IHP SG13G2 platform under
 stages read too), and the `signoff` command, which is the project's
 sign-off.
 Only a run of `signoff` that ends in SIGNOFF PASS signs the design off.
-Its RTL comparison is listed in signoff/pending as a fault of the command
-at `sqa_eco1`: its search for registers that synthesis merged has a fixed
-time, and each of its solver runs waits for one of the run's job slots,
-which sign-off's own bench, coverage, mutant and gate-level builds fill, so
-in a whole run it can drop pairings that it finds alone (records 026 and
-028), at `sqa_eco1` and at `sqa`, where it is listed too. `make signoff`
-runs both levels' sign-off with 20 slots, the ECO's with nothing of the
-project's beside it, and then the comparison alone at both levels
+Its RTL comparison searches for registers that synthesis merged within a
+fixed time, and each of its solver runs waits for one of the run's job
+slots, which sign-off's own bench, coverage, mutant and gate-level builds
+fill, so beside other work it can drop pairings that it finds alone
+(records 026 and 028). `make signoff` therefore runs each level's sign-off
+alone with 20 slots, and the comparison once more alone at both levels
 (`make rtl-alone`, `make eco1-rtl-alone`); each target fails unless the
 check's own status in its report is pass.
 
@@ -260,10 +262,10 @@ check's own status in its report is pass.
 | `make finish` | fill, GDS and the layout picture |
 | `make views` | hand-off views: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC |
 | `make views-trial` | reads the views as a chip would and compares them with the block's own timing |
-| `make signoff` | 1.0 and ECO 1 from their sources to GDS, the sky130 references, the ECO's views, `signoff run` at both levels (1.0's beside the ECO's stages, the ECO's alone after), the own checks of both layouts, and the RTL comparison alone at both levels, with a table of outcomes |
+| `make signoff` | 1.0 and ECO 1 from their sources to GDS, the sky130 references, the ECO's views, `signoff run` at both levels, each alone, the own checks of both layouts, and the RTL comparison alone at both levels, with a table of outcomes |
 | `make checks` | the project's own checks |
 | `make kit-timing`, `make eco1-kit-timing` | setup and hold of the finished databases of 1.0 and ECO 1 on the kit's standard-cell Liberty (revision 0.1.4) with sign-off's parasitics, slow and fast corners, both modes, and at 1.0 the bad-input runs |
-| `make rtl-alone`, `make eco1-rtl-alone` | sign-off's RTL comparison alone at `sqa` and `sqa_eco1`, the stand-in for its listed fault |
+| `make rtl-alone`, `make eco1-rtl-alone` | sign-off's RTL comparison alone at `sqa` and `sqa_eco1` |
 | `make check-histogram` | the histogram's unit bench for bin saturation, and its bad-input build |
 | `make cases` | regenerates tests/cases/ from the model |
 | `make sky130` | sky130 reference synthesis |
