@@ -176,6 +176,14 @@ mutants 29 of 30 (96.7%) and 19 of 20 (one proved equivalent), RTL
 comparison 7 of 7 (1,405 s), DRC, LVS, record 16 of 16. 1.0's level had
 passed its own release run in record 021, on the same netlist.
 
+CI
+--
+
+``bash .ci/run`` on a clean clone of 245e3f1 (this record's commit) with an
+empty ``HOME`` passed in 22 min 11 s: the flow checks, the function checks
+(478 s, bench 16 of 16) and ECO 1's bench, 16 of 16 with the new tests
+(1,330 s).
+
 Unchecked
 ---------
 
