@@ -558,8 +558,8 @@ Counting goes on with the third word against bits P+64 to P+95, and each
 later word is compared with the next 32 detected bits. The passers that rank
 below the provisional lock are tried because the right sync can be an older
 candidate that a newer wrong one outranks on the first word. A passer whose
-place in the store is taken by a newer sync in or before the step in which
-the second word is taken is no longer tried. A passer replaced later is still
+place in the store is taken by a newer sync in or before the ``clk`` cycle in
+which the second word is taken is no longer tried. A passer replaced later is still
 compared.
 
 A newer sync found while the lock is being decided enters the store after the
@@ -569,8 +569,9 @@ from the step after a lock word is taken, through the wait for the buffer
 reads of the candidates chosen for it, until its outcome is known, and while
 kept words (below) wait for candidates, once one was complete and not yet
 compared with them in the step before. Syncs found meanwhile wait in the order
-found and enter one a step after the decision; of more than five, the five
-newest enter, the same five that the store would hold.
+found and enter one a ``clk`` cycle after the decision, whether or not the
+cycle is a step; of more than five, the five newest enter, the same five that
+the store would hold.
 
 When no candidate passes the first word, the counter keeps the word and holds
 ``ecc_ready`` low. Each candidate that is completed later is compared with
