@@ -7,8 +7,8 @@ at the first synthesis, DR-14 by the ``test_mode`` run and DR-15 to DR-20 in a
 second review of the plan. DR-21 to DR-26 come from the review of ECO 1, the
 lock confirmed on the second corrected word, which read the requirements and
 the plan with its ECO 1 section. DR-27 to DR-29 were found in release 1.1's
-RTL before it was cut and are mended in the ECO 1 patch. DR-30 was found in
-the patched RTL after the sign-off run of record 029 and is not mended. Every
+RTL before it was cut, and DR-30 in the patched RTL after the sign-off run of
+record 029. All four are mended in the ECO 1 patch. Every
 fix is part of the *Signal quality analyzer specification*. ``test=NAME`` is a run of the top-level testbench, and the
 status gives the last result of the test or run.
 
@@ -381,21 +381,23 @@ status gives the last result of the test or run.
        the fifth newer sync replaces it in step s + 1, a first word offered
        by step s is taken in step s + 1 with no candidate chosen and kept as
        one that passed on none: the second word is not taken, and the lock
-       fails with ``ERR_LOCK`` 0x3F03 where 0x3F00 is due. When a sync
-       entering in step s replaces the last complete candidate, a first word
-       offered in step s is taken with no candidate compared, while the
-       specification holds ``ecc_ready`` low until the next candidate is
-       complete; that lock ends the same, but its window starts earlier.
+       fails with the fewest disagreeing bits of another candidate in
+       ``ERR_LOCK`` where 0x3F00 is due. When a sync entering in step s
+       replaces the last complete candidate, a first word offered in step s
+       is taken with no candidate compared, while the specification holds
+       ``ecc_ready`` low until the next candidate is complete; that lock ends
+       the same, but its window starts two steps earlier.
      - minor
-     - Not made. Either ``ecc_ready`` for the first word follows the store
-       of the next step (the buffer write and a sync entering in it), or the
-       specification and the model take the store of the step before and
-       keep a word taken with no candidate.
-     - a case of ``ecc_reads``' shape (seed 251) with two runs: the sync
-       complete in step 4163 and replaced in 4164 with the first word
-       offered in 4163, and the last complete candidate replaced in step
-       9640 with the word offered in that step; run on a local Verilator
-       build of the bench, and not part of the bench
-     - fails on the patched RTL (``ERR_LOCK`` 0x3F03 where 0x3F00 is due;
-       a word taken in step 9640, three steps before the model takes it);
-       open
+     - For a first word, ``ecc_ready`` is the store's state of its own
+       cycle (a candidate complete and not replaced), combined after the
+       register that gives ``ecc_ready`` in every other case, also in the
+       cycle after ``err_start``. The bench's check of the step in which a
+       word is taken is exact for a word taken in a step.
+     - ``test=ecc_early``, case ``ecc_complete`` (the last complete
+       candidate replaced in step s - 2 with the first word offered from
+       s - 2, and the only complete candidate replaced in step s + 1 with
+       the word offered from s and from s - 2)
+     - fails on the ECO 1 RTL before the mend (run 1: word taken in step 5073, two steps
+       before the model takes it; runs 2 and 3: second word not taken,
+       ``ERR_LOCK`` 0x3F08 and 0x3F05 where 0x3F00 is due), passes on the
+       patched RTL (record 030)

@@ -104,8 +104,7 @@ one. The model also records the largest spread of the path metrics, which is
 
 The model takes each corrected word in the step in which it is offered.
 Acceptance a few cycles later changes nothing, unless it moves the word past
-the lateness limit, or a first word is taken in a step in which the store
-has changed (DR-30 in the *Design review*).
+the lateness limit.
 
 Channel model
 -------------

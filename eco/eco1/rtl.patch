@@ -51,8 +51,8 @@ diff -ruN a/rtl/sqa_apb.sv b/rtl/sqa_apb.sv
      end else begin
        pready <= 1'b0;
 diff -ruN a/rtl/sqa_errors.sv b/rtl/sqa_errors.sv
---- a/rtl/sqa_errors.sv	2026-12-22 16:14:56.026573912 +0000
-+++ b/rtl/sqa_errors.sv	2026-12-22 16:14:56.052875311 +0000
+--- a/rtl/sqa_errors.sv	2026-12-23 04:44:24.711860011 +0000
++++ b/rtl/sqa_errors.sv	2026-12-23 04:59:50.078491683 +0000
 @@ -32,21 +32,24 @@
  
    logic        fetch_request;
@@ -115,7 +115,17 @@ diff -ruN a/rtl/sqa_errors.sv b/rtl/sqa_errors.sv
    logic [31:0] compare_detected;
    logic        compare_active;
    logic        compare_finishing;
-@@ -150,20 +161,25 @@
+@@ -104,6 +115,9 @@
+   logic        overflow_next;
+   logic        failure_next;
+   logic        ready_next;
++  logic        ready_first_next;
++  logic        ready_held;
++  logic        ready_first;
+ 
+   function automatic logic in_range(input logic [9:0] value, input logic [9:0] low, input logic [9:0] high);
+     return value >= low && value <= high;
+@@ -150,20 +164,25 @@
      .lock_cancel     (lock_cancel),
      .lock_word       (corrected_word),
      .accept_word     (accept_word),
@@ -143,7 +153,7 @@ diff -ruN a/rtl/sqa_errors.sv b/rtl/sqa_errors.sv
    assign lock_cancel = err_start || err_stop;
  
    // buffer port, writes first
-@@ -197,10 +213,10 @@
+@@ -197,10 +216,10 @@
        read_data <= 16'd0;
        first_candidate <= 1'b0;
        first_prefetch <= 1'b0;
@@ -156,7 +166,7 @@ diff -ruN a/rtl/sqa_errors.sv b/rtl/sqa_errors.sv
      end else begin
        read_data <= memory_read_data;
        first_candidate <= read_candidate;
-@@ -228,25 +244,37 @@
+@@ -228,25 +247,37 @@
        accepted_late <= 1'b0;
        accepted_lost <= 1'b0;
        accept_word <= 10'd0;
@@ -198,7 +208,7 @@ diff -ruN a/rtl/sqa_errors.sv b/rtl/sqa_errors.sv
    assign lock_overflow = lock_done && lock_found && !err_start && lock_late;
    assign lock_compare = lock_done && lock_found && !err_start && !lock_late;
  
-@@ -292,10 +320,10 @@
+@@ -292,10 +323,10 @@
        lost_flag <= 1'b0;
      end else if (lock_done && lock_found) begin
        offset <= lock_offset;
@@ -211,7 +221,7 @@ diff -ruN a/rtl/sqa_errors.sv b/rtl/sqa_errors.sv
        late_flag <= 1'b0;
        lost_flag <= 1'b0;
      end else begin
-@@ -323,16 +351,52 @@
+@@ -323,16 +354,52 @@
      end
    end
  
@@ -267,7 +277,7 @@ diff -ruN a/rtl/sqa_errors.sv b/rtl/sqa_errors.sv
      .detected    (compare_detected),
      .active      (compare_active),
      .finishing   (compare_finishing),
-@@ -362,9 +426,9 @@
+@@ -362,23 +429,28 @@
          error_lock <= 32'd0;
        end else if (lock_done && lock_found) begin
          locked <= 1'b1;
@@ -279,19 +289,46 @@ diff -ruN a/rtl/sqa_errors.sv b/rtl/sqa_errors.sv
        end
      end
    end
-@@ -375,10 +439,10 @@
+ 
+-  // ecc_ready is a flop, so it moves only after a clock edge
++  // ecc_ready for the next cycle. For a first word it follows the store of
++  // its own cycle instead, since a candidate completed or replaced in a step
++  // decides that step's first word, so eligible is combined after the flops.
+   always_comb begin
++    ready_first_next = 1'b0;
+     if (!armed_next || overflow_next || failure_next) begin
        ready_next = 1'b1;
      end else if (err_start) begin
-       ready_next = eligible;
+-      ready_next = eligible;
 -    end else if (accept || accepted || lock_busy || compare_start || (compare_active && !compare_finishing)) begin
++      ready_next = 1'b0;
++      ready_first_next = 1'b1;
 +    end else if (accept || accepted || lock_busy || ((compare_start || (compare_active && !compare_finishing)) && !lock_words_busy)) begin
        ready_next = 1'b0;
      end else if (!locked) begin
 -      ready_next = eligible;
-+      ready_next = eligible || lock_provisional;
++      ready_next = lock_provisional;
++      ready_first_next = !lock_provisional;
      end else begin
        ready_next = words_ready || late_now || lost_needed;
      end
+@@ -386,10 +458,14 @@
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      ecc_ready <= 1'b0;
++      ready_held <= 1'b0;
++      ready_first <= 1'b0;
+     end else begin
+-      ecc_ready <= ready_next;
++      ready_held <= ready_next;
++      ready_first <= ready_first_next;
+     end
+   end
+ 
++  assign ecc_ready = ready_held || (ready_first && eligible);
++
+ endmodule
 diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
 --- a/rtl/sqa_sync_search.sv	2026-12-22 16:14:56.027101401 +0000
 +++ b/rtl/sqa_sync_search.sv	2026-12-22 16:49:01.126596860 +0000
