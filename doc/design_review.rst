@@ -388,11 +388,15 @@ status gives the last result of the test or run.
        ``ecc_ready`` low until the next candidate is complete; that lock ends
        the same, but its window starts two steps earlier.
      - minor
-     - For a first word, ``ecc_ready`` is the store's state of its own
-       cycle (a candidate complete and not replaced), combined after the
-       register that gives ``ecc_ready`` in every other case, also in the
-       cycle after ``err_start``. The bench's check of the step in which a
-       word is taken is exact for a word taken in a step.
+     - For a first word, also in the cycle after ``err_start``,
+       ``ecc_ready`` is the store's state of its own cycle: a candidate
+       complete with that cycle's buffer write and not replaced by that
+       cycle's entry. Each candidate's word count against its last word is
+       registered the cycle before, so only the buffer write and the entry
+       are decided in the cycle, and the result is combined after the
+       register that gives ``ecc_ready`` in every other case. The bench's
+       check of the step in which a word is taken is exact for a word taken
+       in a step.
      - ``test=ecc_early``, case ``ecc_complete`` (the last complete
        candidate replaced in step s - 2 with the first word offered from
        s - 2, and the only complete candidate replaced in step s + 1 with

@@ -330,8 +330,8 @@ diff -ruN a/rtl/sqa_errors.sv b/rtl/sqa_errors.sv
 +
  endmodule
 diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
---- a/rtl/sqa_sync_search.sv	2026-12-22 16:14:56.027101401 +0000
-+++ b/rtl/sqa_sync_search.sv	2026-12-22 16:49:01.126596860 +0000
+--- a/rtl/sqa_sync_search.sv	2026-12-23 04:44:24.711860011 +0000
++++ b/rtl/sqa_sync_search.sv	2026-12-23 06:20:46.587174471 +0000
 @@ -9,10 +9,10 @@
    input  logic        buffer_write,
    output logic        fetch_request,
@@ -376,8 +376,12 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
    localparam logic [10:0] LOCK_WAIT_LAST = 11'd2047;
  
    logic        step_clk;
-@@ -48,6 +55,15 @@
+@@ -46,40 +53,63 @@
+   logic        next_nine;
+   logic        sync_seen;
    logic        sync_bit;
++  logic        sync_at_first;
++  logic        sync_at_second;
    logic        sync_found;
    logic [13:0] sync_position;
 +  logic        sync_hold;
@@ -391,8 +395,11 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
 +  logic [2:0]  held_kept;
  
    logic [9:0]  words_done;
++  logic [9:0]  words_next;
++  logic [9:0]  entry_age;
++  logic [2:0]  entry_needed;
    logic [2:0]  allocate_slot;
-@@ -55,31 +71,34 @@
+   logic        slot_valid      [SLOTS];
    logic [9:0]  slot_word       [SLOTS];
    logic [3:0]  slot_offset     [SLOTS];
    logic        slot_generation [SLOTS];
@@ -408,6 +415,8 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
    logic        slot_tried      [SLOTS];
    logic [5:0]  slot_errors     [SLOTS];
 +  logic [5:0]  slot_second_errors [SLOTS];
++  logic        slot_written    [SLOTS];
++  logic        slot_filling    [SLOTS];
  
    logic [9:0]  slot_age        [SLOTS];
    logic [9:0]  fetch_age       [SLOTS];
@@ -415,6 +424,10 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
 +  logic [2:0]  slot_needed     [SLOTS];
    logic        slot_complete   [SLOTS];
    logic        slot_eligible   [SLOTS];
++  logic        slot_ready      [SLOTS];
++  logic        others_ready;
++  logic        oldest_ready;
++  logic [9:0]  next_age        [SLOTS];
    logic        slot_fetch      [SLOTS];
    logic        slot_replaced   [SLOTS];
    logic        slot_fresh      [SLOTS];
@@ -434,7 +447,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
    logic        lock_waiting;
    logic        lock_counted;
    logic        lock_selected;
-@@ -92,11 +111,21 @@
+@@ -92,11 +122,21 @@
    logic        lock_retrying;
    logic        retry_start;
    logic        fresh_any;
@@ -456,7 +469,33 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
  
    function automatic logic in_range(input logic [9:0] value, input logic [9:0] low, input logic [9:0] high);
      return value >= low && value <= high;
-@@ -160,20 +189,62 @@
+@@ -125,14 +165,8 @@
+     next_length = run_length;
+     next_last = last_bit;
+     next_nine = previous_nine;
+-    sync_seen = 1'b0;
+-    sync_bit = 1'b0;
+     for (int i = 0; i < 2; i++) begin
+       if (next_length != 4'd0 && forward_bits[i] != next_last) begin
+-        if (next_length == 4'd9 && next_nine) begin
+-          sync_seen = 1'b1;
+-          sync_bit = i[0];
+-        end
+         next_nine = next_length == 4'd9;
+         next_length = 4'd1;
+       end else if (next_length == 4'd0) begin
+@@ -156,25 +190,83 @@
+     end
+   end
+ 
++  // The second 9T run ends at bit 0 of the pair, or at bit 1 after a run of
++  // eight that bit 0 lengthens to nine.
++  assign sync_at_first = run_length == 4'd9 && previous_nine && forward_bits[0] != last_bit;
++  assign sync_at_second = run_length == 4'd8 && previous_nine && forward_bits[0] == last_bit && forward_bits[1] != forward_bits[0];
++  assign sync_seen = sync_at_first || sync_at_second;
++  assign sync_bit = sync_at_second;
++
+   // The edge that ends the second 9T run is bit 18 of the sync.
    assign sync_found = step && forward_valid && sync_seen;
    assign sync_position = {pair_count, sync_bit} - 14'd18;
  
@@ -501,6 +540,12 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
    // corrected word can be accepted with lateness 0.
    assign words_done = pair_count[12:3] + {9'd0, buffer_write};
  
++  // Word count of the next cycle. pair_count is clocked by the step gate, so
++  // in test_mode it counts pairs without a step.
++  assign words_next = pair_count[12:3] + {9'd0, forward_valid && (step || test_mode) && pair_count[2:0] == 3'd7};
++  assign entry_age = words_next - store_position[13:4];
++  assign entry_needed = store_position[3:0] != 4'd0 ? 3'd5 : 3'd4;
++
    // slot status
 +  // A fetch is granted only in a cycle without a buffer write, where
 +  // words_done equals pair_count[12:3]; the fetch age is therefore taken from
@@ -521,9 +566,13 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
 -      slot_replaced[s] = sync_found && allocate_slot == s[2:0];
 +      slot_replaced[s] = sync_store && allocate_slot == s[2:0];
        slot_fresh[s] = slot_eligible[s] && !slot_tried[s] && !slot_replaced[s];
++      next_age[s] = words_next - slot_word[s];
++      // slot_eligible from flags of the cycle before, for the first word's ecc_ready
++      slot_ready[s] = slot_valid[s] && (slot_stale[s] || slot_written[s] || (buffer_write && slot_filling[s]));
      end
    end
-@@ -190,28 +261,29 @@
+ 
+@@ -190,28 +282,29 @@
      end
    end
  
@@ -562,7 +611,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
        allocate_slot <= allocate_slot == 3'd4 ? 3'd0 : allocate_slot + 3'd1;
      end
    end
-@@ -224,31 +296,31 @@
+@@ -224,31 +317,37 @@
          slot_word[s] <= 10'd0;
          slot_offset[s] <= 4'd0;
          slot_generation[s] <= 1'b0;
@@ -574,6 +623,8 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
 -        slot_bits[s] <= 32'd0;
 +        slot_bits[s] <= 64'd0;
          slot_tail[s] <= 16'd0;
++        slot_written[s] <= 1'b0;
++        slot_filling[s] <= 1'b0;
        end
      end else begin
        for (int s = 0; s < SLOTS; s++) begin
@@ -591,7 +642,11 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
            slot_stale[s] <= 1'b0;
 -          slot_bits[s] <= 32'd0;
 +          slot_bits[s] <= 64'd0;
++          slot_written[s] <= in_range(entry_age, {7'd0, entry_needed}, 10'd1015);
++          slot_filling[s] <= entry_age == {7'd0, entry_needed} - 10'd1;
          end else begin
++          slot_written[s] <= in_range(next_age[s], {7'd0, slot_needed[s]}, 10'd1015);
++          slot_filling[s] <= next_age[s] == {7'd0, slot_needed[s]} - 10'd1;
            if (fetch_grant && fetch_slot == s[2:0]) begin
 -            slot_issued[s] <= slot_issued[s] + 2'd1;
 +            slot_issued[s] <= slot_issued[s] + 3'd1;
@@ -605,7 +660,38 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
                slot_tail[s] <= return_data;
              end
            end
-@@ -287,9 +359,28 @@
+@@ -262,14 +361,15 @@
+     end
+   end
+ 
+-  // any candidate ready for the first corrected word, and any not yet
+-  // compared with a held one
++  // Any candidate ready for the first corrected word, and any not yet
++  // compared with a held one. Only the slot that the next sync takes can be
++  // replaced in this cycle, so the store's entry comes last.
+   always_comb begin
+-    eligible = 1'b0;
++    others_ready = 1'b0;
+     fresh_any = 1'b0;
+     for (int s = 0; s < SLOTS; s++) begin
+-      if (slot_eligible[s] && !slot_replaced[s]) begin
+-        eligible = 1'b1;
++      if (slot_ready[s] && allocate_slot != s[2:0]) begin
++        others_ready = 1'b1;
+       end
+       if (slot_fresh[s]) begin
+         fresh_any = 1'b1;
+@@ -277,6 +377,9 @@
+     end
+   end
+ 
++  assign oldest_ready = slot_ready[allocate_slot];
++  assign eligible = others_ready || (oldest_ready && !sync_store);
++
+   // candidates taken by the first word, then compared once complete
+   always_comb begin
+     lock_ready = 1'b1;
+@@ -287,9 +390,28 @@
      end
    end
  
@@ -637,7 +723,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -297,16 +388,21 @@
+@@ -297,16 +419,21 @@
        lock_counted <= 1'b0;
        lock_selected <= 1'b0;
        lock_retrying <= 1'b0;
@@ -659,7 +745,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
        for (int s = 0; s < SLOTS; s++) begin
          slot_chosen[s] <= 1'b0;
          slot_tried[s] <= 1'b0;
-@@ -324,22 +420,31 @@
+@@ -324,22 +451,31 @@
        end else if (retry_start || lock_failed) begin
          lock_retrying <= 1'b0;
        end
@@ -695,7 +781,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
          end
        end
      end
-@@ -351,7 +456,7 @@
+@@ -351,7 +487,7 @@
      if (!rst_n) begin
        wait_steps <= 11'd0;
        wait_over <= 1'b0;
@@ -704,7 +790,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
        wait_steps <= {10'd0, step};
        wait_over <= 1'b0;
      end else if (step && !wait_over) begin
-@@ -362,7 +467,7 @@
+@@ -362,7 +498,7 @@
  
    assign lock_count = (lock_request || lock_waiting) && lock_ready;
    assign lock_busy = lock_waiting || lock_counted || lock_selected || lock_retrying;
@@ -713,7 +799,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
  
    // fewest errors, newest among equals
    always_comb begin
-@@ -381,6 +486,32 @@
+@@ -381,6 +517,32 @@
  
    assign winner_valid = winner_key != 9'h1ff;
  
@@ -746,7 +832,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
    function automatic logic [2:0] recency(input logic [2:0] next_slot, input logic [2:0] slot);
      logic [3:0] distance;
      distance = {1'b0, next_slot} + 4'd9 - {1'b0, slot};
-@@ -392,24 +523,29 @@
+@@ -392,24 +554,29 @@
      return distance[2:0];
    endfunction
  
@@ -782,7 +868,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
        selected_late <= slot_late[winner];
      end
    end
-@@ -425,8 +561,20 @@
+@@ -425,8 +592,20 @@
      end
    end
  
