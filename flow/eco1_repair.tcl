@@ -141,17 +141,24 @@ for {set round 1} {$round <= 3} {incr round} {
   # memory inputs near their slew limit get a buffer beside the driver, as in the route stages
   buffer_memory_inputs
 
-  # hold
   # With every net routed, repair_timing takes its parasitics from incremental global routing, which this session
   # has not run, and crashed on its first resized cell. The net at the worst endpoint therefore loses its wire
   # first, so that repair works on sign-off's parasitics with placement estimates for changed nets. That net is
   # routed again with the others.
 
-  # Setup is left to the timing stage. Each setup repair tried here on the routed database made sign-off's slack
-  # worse once its nets were routed again among the routed ones, against the route stage's -0.099 ns: full repair
-  # in rounds gave -0.323 and then -0.490 ns, sizing alone -0.212 ns (this session's trials on the same route
-  # stage database), while their estimates read +0.053, -0.002 and -0.044 ns. Hold and electrical repair add
-  # few cells and stay.
+  # setup
+  # Setup is repaired at the timing stage. Each setup repair tried here on a routed database at -0.099 ns made
+  # sign-off's slack worse once its nets were routed again among the routed ones: full repair in rounds gave
+  # -0.323 and then -0.490 ns, sizing alone -0.212 ns, while their estimates read +0.053, -0.002 and -0.044 ns.
+  # A miss that routing leaves is still sized up on its paths, and only then: new nets of the error counter that
+  # detoured among 1.0's wires read -1.25 ns after routing at a path of +1.33 ns on placement estimates, where
+  # sizing six of its cells read +0.006 ns. Hold and electrical repair add few cells and stay.
+  if {[corner_worst_slack max slow] < 0} {
+    unroute_worst_endpoint max
+    repair_timing -setup -sequence sizeup -setup_margin 0.05 -skip_last_gasp
+  }
+
+  # hold
   if {[corner_worst_slack min slow] < 0 || [corner_worst_slack min fast] < 0} {
     unroute_worst_endpoint min
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
@@ -245,7 +252,7 @@ for {set round 1} {$round <= 3} {incr round} {
     [dict get $after hold_fast]]
   puts [format "eco1: round %d, setup %.3f ns estimated, %.3f ns on sign-off's parasitics" $round \
     [dict get $estimated setup_slow] [dict get $after setup_slow]]
-  if {[dict get $after hold_slow] >= 0 && [dict get $after hold_fast] >= 0} {
+  if {[dict get $after setup_slow] >= 0 && [dict get $after hold_slow] >= 0 && [dict get $after hold_fast] >= 0} {
     break
   }
   set round_before $after
