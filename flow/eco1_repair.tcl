@@ -81,6 +81,7 @@ proc figures {} {
 
 set before [figures]
 puts "eco1: before: [dict remove $before violators]"
+set released_cells [lindex [database_state $::env(BASE_DIR)/final.odb] 0]
 lassign [block_state $block] cells_start nets_start
 
 set unrouted_names {}
@@ -152,11 +153,25 @@ for {set round 1} {$round <= 3} {incr round} {
   # -0.323 and then -0.490 ns, sizing alone -0.212 ns, while their estimates read +0.053, -0.002 and -0.044 ns.
   # A miss that routing leaves is still sized up on its paths, and only then: new nets of the error counter that
   # detoured among 1.0's wires read -1.25 ns after routing at a path of +1.33 ns on placement estimates, where
-  # sizing six of its cells read +0.006 ns. Hold and electrical repair add few cells and stay.
+  # sizing six of its cells read +0.006 ns. Only new cells are sized, with scan_en at 0 as in sign-off, since
+  # with scan_en free and a 0.05 ns margin it sized 58 cells, 29 of them 1.0's, which no longer fitted in their
+  # places. Hold and electrical repair add few cells and stay.
+  set_case_analysis 0 [get_ports scan_en]
   if {[corner_worst_slack max slow] < 0} {
+    set held_cells {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $released_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+      }
+    }
     unroute_worst_endpoint max
-    repair_timing -setup -sequence sizeup -setup_margin 0.05 -skip_last_gasp
+    repair_timing -setup -sequence sizeup -setup_margin 0.02 -skip_last_gasp
+    foreach inst $held_cells {
+      $inst setDoNotTouch 0
+    }
   }
+  unset_case_analysis [get_ports scan_en]
 
   # hold
   if {[corner_worst_slack min slow] < 0 || [corner_worst_slack min fast] < 0} {
@@ -205,7 +220,6 @@ for {set round 1} {$round <= 3} {incr round} {
     # 1.0's cells stay in place
     # A cell of 1.0 that repair sized up keeps its new size where it still fits. One that legalization had to move
     # gets its own size and place back, which the frozen placement requires, and new cells make room for it.
-    set released_cells [lindex [database_state $::env(BASE_DIR)/final.odb] 0]
     foreach inst [dict get $changes resized] {
       set name [$inst getName]
       if {![dict exists $released_cells $name]} {
