@@ -97,7 +97,7 @@ proc unroute_worst_endpoint {path_delay} {
   lappend unrouted_names [$net getName]
 }
 
-# rounds of hold and electrical repair, each routed and read again on sign-off's parasitics
+# rounds of setup, hold and electrical repair, each routed and read again on sign-off's parasitics
 set round_before $before
 set after $before
 set rounds {}
@@ -108,7 +108,7 @@ set rewired {}
 set routed {}
 set parasitics_after "unchanged"
 set estimated $before
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
   lassign [block_state $block] cells_before nets_before
 
   # slew, capacitance and fanout
@@ -152,10 +152,11 @@ for {set round 1} {$round <= 3} {incr round} {
   # sign-off's slack worse once its nets were routed again among the routed ones: full repair in rounds gave
   # -0.323 and then -0.490 ns, sizing alone -0.212 ns, while their estimates read +0.053, -0.002 and -0.044 ns.
   # A miss that routing leaves is still sized up on its paths, and only then: new nets of the error counter that
-  # detoured among 1.0's wires read -1.25 ns after routing at a path of +1.33 ns on placement estimates, where
-  # sizing six of its cells read +0.006 ns. Only new cells are sized, with scan_en at 0 as in sign-off, since
-  # with scan_en free and a 0.05 ns margin it sized 58 cells, 29 of them 1.0's, which no longer fitted in their
-  # places. Hold and electrical repair add few cells and stay.
+  # detoured among 1.0's wires read -1.25 ns after routing at a path of +1.33 ns on placement estimates. Each
+  # round's resized cells are routed again and detour too, so rounds with a 0.02 ns margin read -0.501, -0.151
+  # and -0.010 ns on sign-off's parasitics at their ends; the margin is therefore 0.05 ns, with up to five rounds.
+  # Only new cells are sized, with scan_en at 0 as in sign-off, since with scan_en free it sized 58 cells, 29 of
+  # them 1.0's, which no longer fitted in their places. Hold and electrical repair add few cells and stay.
   set_case_analysis 0 [get_ports scan_en]
   if {[corner_worst_slack max slow] < 0} {
     set held_cells {}
@@ -166,7 +167,7 @@ for {set round 1} {$round <= 3} {incr round} {
       }
     }
     unroute_worst_endpoint max
-    repair_timing -setup -sequence sizeup -setup_margin 0.02 -skip_last_gasp
+    repair_timing -setup -sequence sizeup -setup_margin 0.05 -skip_last_gasp
     foreach inst $held_cells {
       $inst setDoNotTouch 0
     }
