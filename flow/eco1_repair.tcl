@@ -91,7 +91,16 @@ proc unroute_worst_endpoint {path_delay} {
     return
   }
   set endpoint [get_property [lindex [find_timing_paths -path_delay $path_delay -sort_by_slack] 0] endpoint]
-  set net [sta::sta_to_db_net [get_nets -of_objects $endpoint]]
+  # an output port's net is found through its block terminal
+  set bterm [[ord::get_db_block] findBTerm [get_full_name $endpoint]]
+  if {$bterm ne "NULL"} {
+    set net [$bterm getNet]
+  } else {
+    set net [sta::sta_to_db_net [get_nets -of_objects $endpoint]]
+  }
+  if {[$net getWire] eq "NULL"} {
+    return
+  }
   puts "eco1: wire of [$net getName] removed ahead of repair_timing"
   odb::dbWire_destroy [$net getWire]
   lappend unrouted_names [$net getName]

@@ -331,7 +331,7 @@ diff -ruN a/rtl/sqa_errors.sv b/rtl/sqa_errors.sv
  endmodule
 diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
 --- a/rtl/sqa_sync_search.sv	2026-12-23 04:44:24.711860011 +0000
-+++ b/rtl/sqa_sync_search.sv	2026-12-23 06:20:46.587174471 +0000
++++ b/rtl/sqa_sync_search.sv	2026-12-23 08:35:34.029481408 +0000
 @@ -9,10 +9,10 @@
    input  logic        buffer_write,
    output logic        fetch_request,
@@ -376,7 +376,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
    localparam logic [10:0] LOCK_WAIT_LAST = 11'd2047;
  
    logic        step_clk;
-@@ -46,40 +53,63 @@
+@@ -46,40 +53,60 @@
    logic        next_nine;
    logic        sync_seen;
    logic        sync_bit;
@@ -384,6 +384,8 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
 +  logic        sync_at_second;
    logic        sync_found;
    logic [13:0] sync_position;
+-
+-  logic [9:0]  words_done;
 +  logic        sync_hold;
 +  logic        sync_store;
 +  logic [13:0] store_position;
@@ -393,8 +395,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
 +  logic        held_pop;
 +  logic        held_shift;
 +  logic [2:0]  held_kept;
- 
-   logic [9:0]  words_done;
++
 +  logic [9:0]  words_next;
 +  logic [9:0]  entry_age;
 +  logic [2:0]  entry_needed;
@@ -418,13 +419,12 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
 +  logic        slot_written    [SLOTS];
 +  logic        slot_filling    [SLOTS];
  
-   logic [9:0]  slot_age        [SLOTS];
+-  logic [9:0]  slot_age        [SLOTS];
    logic [9:0]  fetch_age       [SLOTS];
 -  logic [1:0]  slot_needed     [SLOTS];
 +  logic [2:0]  slot_needed     [SLOTS];
    logic        slot_complete   [SLOTS];
    logic        slot_eligible   [SLOTS];
-+  logic        slot_ready      [SLOTS];
 +  logic        others_ready;
 +  logic        oldest_ready;
 +  logic [9:0]  next_age        [SLOTS];
@@ -447,7 +447,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
    logic        lock_waiting;
    logic        lock_counted;
    logic        lock_selected;
-@@ -92,11 +122,21 @@
+@@ -92,11 +119,21 @@
    logic        lock_retrying;
    logic        retry_start;
    logic        fresh_any;
@@ -469,7 +469,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
  
    function automatic logic in_range(input logic [9:0] value, input logic [9:0] low, input logic [9:0] high);
      return value >= low && value <= high;
-@@ -125,14 +165,8 @@
+@@ -125,14 +162,8 @@
      next_length = run_length;
      next_last = last_bit;
      next_nine = previous_nine;
@@ -484,7 +484,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
          next_nine = next_length == 4'd9;
          next_length = 4'd1;
        end else if (next_length == 4'd0) begin
-@@ -156,25 +190,83 @@
+@@ -156,24 +187,76 @@
      end
    end
  
@@ -499,6 +499,9 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
    assign sync_found = step && forward_valid && sync_seen;
    assign sync_position = {pair_count, sync_bit} - 14'd18;
  
+-  // A word counts as written in the step that writes it, so the first
+-  // corrected word can be accepted with lateness 0.
+-  assign words_done = pair_count[12:3] + {9'd0, buffer_write};
 +  // A sync found while the lock is being decided waits and enters the store
 +  // after the decision, so that a candidate chosen for a comparison keeps its
 +  // bits and position until the comparison is decided: from the cycle in which
@@ -536,43 +539,37 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
 +    end
 +  end
 +
-   // A word counts as written in the step that writes it, so the first
-   // corrected word can be accepted with lateness 0.
-   assign words_done = pair_count[12:3] + {9'd0, buffer_write};
- 
-+  // Word count of the next cycle. pair_count is clocked by the step gate, so
-+  // in test_mode it counts pairs without a step.
++  // Words written by the next cycle. pair_count is clocked by the step gate,
++  // so in test_mode it counts pairs without a step.
 +  assign words_next = pair_count[12:3] + {9'd0, forward_valid && (step || test_mode) && pair_count[2:0] == 3'd7};
 +  assign entry_age = words_next - store_position[13:4];
 +  assign entry_needed = store_position[3:0] != 4'd0 ? 3'd5 : 3'd4;
-+
+ 
    // slot status
-+  // A fetch is granted only in a cycle without a buffer write, where
-+  // words_done equals pair_count[12:3]; the fetch age is therefore taken from
-+  // pair_count alone, which keeps the write strobe off the path to the
-+  // buffer's address. In a write cycle the fetch request and tag are unused:
-+  // the read is not granted and its tag is not returned.
++  // A fetch is granted only in a cycle without a buffer write, so the fetch
++  // age is taken from pair_count alone, which keeps the write strobe off the
++  // path to the buffer's address. In a write cycle the fetch request and tag
++  // are unused: the read is not granted and its tag is not returned.
    always_comb begin
      for (int s = 0; s < SLOTS; s++) begin
-       slot_age[s] = words_done - slot_word[s];
+-      slot_age[s] = words_done - slot_word[s];
 -      fetch_age[s] = slot_age[s] - {8'd0, slot_issued[s]};
 -      slot_needed[s] = slot_offset[s] != 4'd0 ? 2'd3 : 2'd2;
 +      fetch_age[s] = pair_count[12:3] - slot_word[s] - {7'd0, slot_issued[s]};
 +      slot_needed[s] = slot_offset[s] != 4'd0 ? 3'd5 : 3'd4;
        slot_complete[s] = slot_stale[s] || slot_returned[s] == slot_needed[s];
 -      slot_eligible[s] = slot_valid[s] && (slot_stale[s] || in_range(slot_age[s], {8'd0, slot_needed[s]}, 10'd1015));
-+      slot_eligible[s] = slot_valid[s] && (slot_stale[s] || in_range(slot_age[s], {7'd0, slot_needed[s]}, 10'd1015));
        slot_fetch[s] = slot_valid[s] && !slot_stale[s] && slot_issued[s] != slot_needed[s] && in_range(fetch_age[s], 10'd1, 10'd512);
 -      slot_replaced[s] = sync_found && allocate_slot == s[2:0];
 +      slot_replaced[s] = sync_store && allocate_slot == s[2:0];
-       slot_fresh[s] = slot_eligible[s] && !slot_tried[s] && !slot_replaced[s];
 +      next_age[s] = words_next - slot_word[s];
-+      // slot_eligible from flags of the cycle before, for the first word's ecc_ready
-+      slot_ready[s] = slot_valid[s] && (slot_stale[s] || slot_written[s] || (buffer_write && slot_filling[s]));
++      // A word counts as written in the step that writes it, so the first
++      // corrected word can be accepted with lateness 0.
++      slot_eligible[s] = slot_valid[s] && (slot_stale[s] || slot_written[s] || (buffer_write && slot_filling[s]));
+       slot_fresh[s] = slot_eligible[s] && !slot_tried[s] && !slot_replaced[s];
      end
    end
- 
-@@ -190,28 +282,29 @@
+@@ -190,28 +273,29 @@
      end
    end
  
@@ -611,7 +608,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
        allocate_slot <= allocate_slot == 3'd4 ? 3'd0 : allocate_slot + 3'd1;
      end
    end
-@@ -224,31 +317,37 @@
+@@ -224,37 +308,44 @@
          slot_word[s] <= 10'd0;
          slot_offset[s] <= 4'd0;
          slot_generation[s] <= 1'b0;
@@ -642,6 +639,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
            slot_stale[s] <= 1'b0;
 -          slot_bits[s] <= 32'd0;
 +          slot_bits[s] <= 64'd0;
++          // age against the next cycle's count
 +          slot_written[s] <= in_range(entry_age, {7'd0, entry_needed}, 10'd1015);
 +          slot_filling[s] <= entry_age == {7'd0, entry_needed} - 10'd1;
          end else begin
@@ -660,7 +658,14 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
                slot_tail[s] <= return_data;
              end
            end
-@@ -262,14 +361,15 @@
+           // A candidate this old would fail the lateness limit anyway, and
+           // marking it keeps the modular word distances unambiguous.
+-          if (slot_valid[s] && in_range(slot_age[s], 10'd600, 10'd1015)) begin
++          if (slot_valid[s] && in_range(next_age[s], 10'd600, 10'd1015)) begin
+             slot_stale[s] <= 1'b1;
+           end
+         end
+@@ -262,14 +353,15 @@
      end
    end
  
@@ -676,22 +681,22 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
      for (int s = 0; s < SLOTS; s++) begin
 -      if (slot_eligible[s] && !slot_replaced[s]) begin
 -        eligible = 1'b1;
-+      if (slot_ready[s] && allocate_slot != s[2:0]) begin
++      if (slot_eligible[s] && allocate_slot != s[2:0]) begin
 +        others_ready = 1'b1;
        end
        if (slot_fresh[s]) begin
          fresh_any = 1'b1;
-@@ -277,6 +377,9 @@
+@@ -277,6 +369,9 @@
      end
    end
  
-+  assign oldest_ready = slot_ready[allocate_slot];
++  assign oldest_ready = slot_eligible[allocate_slot];
 +  assign eligible = others_ready || (oldest_ready && !sync_store);
 +
    // candidates taken by the first word, then compared once complete
    always_comb begin
      lock_ready = 1'b1;
-@@ -287,9 +390,28 @@
+@@ -287,9 +382,28 @@
      end
    end
  
@@ -723,7 +728,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -297,16 +419,21 @@
+@@ -297,16 +411,21 @@
        lock_counted <= 1'b0;
        lock_selected <= 1'b0;
        lock_retrying <= 1'b0;
@@ -745,7 +750,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
        for (int s = 0; s < SLOTS; s++) begin
          slot_chosen[s] <= 1'b0;
          slot_tried[s] <= 1'b0;
-@@ -324,22 +451,31 @@
+@@ -324,22 +443,31 @@
        end else if (retry_start || lock_failed) begin
          lock_retrying <= 1'b0;
        end
@@ -781,7 +786,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
          end
        end
      end
-@@ -351,7 +487,7 @@
+@@ -351,7 +479,7 @@
      if (!rst_n) begin
        wait_steps <= 11'd0;
        wait_over <= 1'b0;
@@ -790,7 +795,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
        wait_steps <= {10'd0, step};
        wait_over <= 1'b0;
      end else if (step && !wait_over) begin
-@@ -362,7 +498,7 @@
+@@ -362,7 +490,7 @@
  
    assign lock_count = (lock_request || lock_waiting) && lock_ready;
    assign lock_busy = lock_waiting || lock_counted || lock_selected || lock_retrying;
@@ -799,7 +804,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
  
    // fewest errors, newest among equals
    always_comb begin
-@@ -381,6 +517,32 @@
+@@ -381,6 +509,32 @@
  
    assign winner_valid = winner_key != 9'h1ff;
  
@@ -832,7 +837,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
    function automatic logic [2:0] recency(input logic [2:0] next_slot, input logic [2:0] slot);
      logic [3:0] distance;
      distance = {1'b0, next_slot} + 4'd9 - {1'b0, slot};
-@@ -392,24 +554,29 @@
+@@ -392,24 +546,29 @@
      return distance[2:0];
    endfunction
  
@@ -868,7 +873,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
        selected_late <= slot_late[winner];
      end
    end
-@@ -425,8 +592,20 @@
+@@ -425,8 +584,20 @@
      end
    end
  
