@@ -286,3 +286,12 @@ corner, mode ``func``. Area is the standard-cell area.
      - 0
      - 0
      - 963,067
+   * - 030-eco1-dr30
+     - 1f7b0cb, development build of the ECO with DR-30's mend
+     - ECO 1 through the repair stage: setup misses at ecc_ready on sign-off's parasitics, sizing in the repair stage reaches no further; bench 12 of 12 in local builds
+     - -0.02 (platform's Liberty), -0.09 (kit's Liberty)
+     -
+     - +0.032 (fast)
+     - 0
+     - 0
+     -

@@ -20,7 +20,9 @@ confirms the frame-sync lock on the second corrected word, and mends three
 faults of the released RTL: an APB transfer answered across a core reset
 (DR-27), the lock window closing during the second word's comparison (DR-28)
 and a lock candidate dropped when a newer sync takes its place before its
-comparison is decided (DR-29). Its RTL, model, case and bench changes are
+comparison is decided (DR-29). The patch now also mends DR-30, a first
+corrected word taken on the candidate store of the cycle before, which is
+not signed off yet (below). Its RTL, model, case and bench changes are
 the patches in `eco/eco1/`, which make applies to a copy in
 `build/eco1/src/`, since `rtl/` and `constraints/` stay as released. Its
 level in sign-off is `sqa_eco1` (`signoff/sqa_eco1.toml`), which includes
@@ -31,14 +33,18 @@ layout of record 028, which record 029 repeats byte for byte.
 Release 1.1 is signed off. The whole `make signoff` of 2b3336c from a clean
 clone (record 029, 200 min) ended in SIGNOFF PASS at both levels, `sqa` and
 `sqa_eco1`, with every own check of both layouts passing, and every
-checkpoint of both layouts has the digest of record 028's. Later commits
-change no layout: two tests of the bench patch (40e872e), DR-30, a fault of
-the first word's `ecc_ready` found after the run and not mended, an empty
-signoff/pending and the record. `signoff run signoff/sqa_eco1.toml
---release` on the run's build at f7e58ca, with the ECO's sources applied
-again from that commit's patches, ended in SIGNOFF PASS, 31 passed; 1.0's
-level passed its release run in record 021, on the same netlist. No tag of
-release 1.1 is part of this repository.
+checkpoint of both layouts has the digest of record 028's. `signoff run
+signoff/sqa_eco1.toml --release` on the run's build at f7e58ca, with the
+ECO's sources applied again from that commit's patches, ended in SIGNOFF
+PASS, 31 passed; 1.0's level passed its release run in record 021, on the
+same netlist. No tag of release 1.1 is part of this repository.
+
+Later commits change the ECO 1 patch, its repair stage and the
+specification's rule for held syncs. The mend of DR-30, with case
+`ecc_complete` and an exact check of the step in which a corrected word is
+taken, passes the bench, but its layout misses setup at `ecc_ready` in the
+development build of record 030 (1f7b0cb), and no whole `make signoff` has
+run on it. The figures of release 1.1 below are those of 2b3336c.
 
 Release 1.0 is signed off. The whole `make signoff` of commit 6570152 from a
 clean clone ended in SIGNOFF PASS at level `sqa`, with every check of the
@@ -129,7 +135,9 @@ tests, the lock figures, the documents, the design review rows DR-21 to
 DR-29, the ECO's stages from the cone replacement to GDS driven by
 `make eco1`, ECO 1's setup and hold on sign-off's parasitics and on both
 Liberty revisions, its `clk` register skew, and SIGNOFF PASS at both levels
-with every own check passing in the whole run of 2b3336c (record 029).
+with every own check passing in the whole run of 2b3336c (record 029). The
+repair of DR-30 in the RTL patch and its tests, which the bench passes
+(record 030).
 
 Open:
 
@@ -142,18 +150,12 @@ Open:
   still end a write without `pslverr` and undo it afterwards; no
   synchronized design can see that reset in time (specification, section
   Clock-domain crossings). The bench's sweep checks that rule at its points.
-* DR-30 (*Design review*) is not mended: the first word's `ecc_ready` is
-  loaded from the store of its own cycle, so it follows the store of the
-  step before. When the only complete candidate is replaced in the step
-  after it completes, a first word offered by that step is taken a step
-  late with no candidate compared, the second word is never taken and the
-  lock fails (`ERR_LOCK` 0x3F03 where 0x3F00 is due); a first word offered
-  as the last complete candidate is replaced is taken three steps before
-  the model takes it. A case of `ecc_reads`' shape fails on the patched RTL
-  in a local build of the bench; it is not part of the bench (record 029).
-* The bench counts a word taken in a step cycle one step ahead, so its
-  check of the taking step lets the RTL take a corrected word up to two
-  steps before the model without an error (record 029).
+* DR-30's mend in the ECO 1 patch (1f7b0cb) misses setup at `ecc_ready`
+  in the development build of record 030: -0.02 ns on sign-off's Liberty and
+  -0.09 ns on the kit's, as the ECO's repair stage reads them on sign-off's
+  parasitics, where sizing reaches no further. About 1.1 ns of the path is
+  the fanout trees of `step` and the buffer write. signoff/pending lists
+  both. The mend has had no whole `make signoff`.
 * The model decides each comparison within its step and has no queue of
   held syncs. Where two or more syncs are found while a first word waits for
   its candidates' reads and the second word is taken in the step after the
