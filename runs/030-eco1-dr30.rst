@@ -4,9 +4,11 @@ ECO 1 with the mend of DR-30, development build
 DR-30 (*Design review*) is mended in the ECO 1 patch: for a first corrected
 word, ``ecc_ready`` follows the candidate store of its own cycle, where it
 followed the store of the cycle before. The mend passes the bench, and its
-layout was built in a development build that does not yet meet setup at
-``ecc_ready``. No whole ``make signoff`` was run on it, so release 1.1
-stays as record 029 signed it off, without this mend.
+layout, built to GDS in a development build of the last RTL below, meets
+setup and hold on both Liberty revisions as the ECO's stages read them on
+sign-off's parasitics. No ``signoff run`` and no whole ``make signoff`` ran
+on it, so release 1.1 stays as record 029 signed it off, without this mend.
+The picture is ``runs/030-eco1.png``.
 
 Tests
 -----
@@ -37,7 +39,7 @@ patched bench:
        step 9440 boundary", ``ERR_LOCK`` 0x3F08 and 0x3F05 where 0x3F00 is
        due
      - not run
-   * - ECO 1 with the mend (1f7b0cb)
+   * - ECO 1 with the mend (1f7b0cb, and again on the last RTL below)
      - BENCH PASS
      - BENCH PASS in all eleven: ``ecc_late``, ``workload``, ``reset_core``,
        ``reset_apb``, ``gaps``, ``registers``, ``edges``, ``dump``,
@@ -80,6 +82,14 @@ routing.
      - route -0.077 ns; repair -0.092 ns at ``ecc_ready`` and -0.01 to
        -0.03 ns at ``lock_best`` on the kit's Liberty, -0.02 ns at
        ``ecc_ready`` on the platform's
+   * - the first word's flags gathered in registers the cycle before, apart
+       for the slot that the next sync takes (this record's commit)
+     - -0.372 ns worst (recovery of new flops, as before); ``ecc_ready``
+       no longer among the worst paths; 10,575 cells added, 384 new
+       registers
+     - route +0.053 ns, hold -0.081 ns (5 endpoints); repair +0.053 ns,
+       hold +0.103 ns slow and +0.031 ns fast, 25 cells added; antenna
+       stage +0.056 ns, 0 antenna violations; 58,752 cells without fill
 
 The repair stage did not repair setup before. It now sizes up new cells on
 the failing paths, with ``scan_en`` at 0 and a 0.05 ns margin, in up to five
@@ -101,13 +111,12 @@ and 0.9 ns the wire to the north edge and the port's load.
 What is open
 ------------
 
-* Setup at ``ecc_ready``: -0.02 ns on the platform's Liberty and -0.09 ns on
-  the kit's, as the repair stage reads them. Sizing reaches no further.
-  Candidate changes: a register of the completing write for each candidate
-  so that ``step`` enters last, and a buffer at the port. Not tried.
+* No ``signoff run`` of ``sqa_eco1`` on this layout and no whole ``make
+  signoff`` of the mend; the figures above are the ECO stages' own timing
+  on sign-off's parasitics, not sign-off's checks. The own checks
+  (``eco1-kit-timing``, ``eco1-clock-tree`` and the rest) were not run.
 * The repair stage's rounds go on when sizing changes nothing, since the
-  worst endpoint's wire is removed each round; the last rounds of the build
-  above repeated -0.092 ns.
-* No whole ``make signoff`` of the mend, so no sign-off figure of this
-  layout. The rows ``sqa_eco1:slack`` and ``eco1-kit-timing`` of
-  signoff/pending carry the figures above.
+  worst endpoint's wire is removed each round; on 1f7b0cb the last rounds
+  repeated -0.092 ns.
+* Run ``ecc_early`` on the unmended RTL was run with the bench of 1f7b0cb;
+  the bench has not changed since.

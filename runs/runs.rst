@@ -295,3 +295,12 @@ corner, mode ``func``. Area is the standard-cell area.
      - 0
      - 0
      -
+   * - 030-eco1-dr30 (last RTL)
+     - development build of the ECO with the first word's flags gathered the cycle before
+     - ECO 1 to GDS: setup and hold met on both Liberty revisions on sign-off's parasitics, 0 antenna violations; no sign-off run
+     - +0.056
+     - 0
+     - +0.031 (fast)
+     - 0
+     - 0
+     -

@@ -331,7 +331,7 @@ diff -ruN a/rtl/sqa_errors.sv b/rtl/sqa_errors.sv
  endmodule
 diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
 --- a/rtl/sqa_sync_search.sv	2026-12-23 04:44:24.711860011 +0000
-+++ b/rtl/sqa_sync_search.sv	2026-12-23 08:35:34.029481408 +0000
++++ b/rtl/sqa_sync_search.sv	2026-12-23 09:29:59.685782300 +0000
 @@ -9,10 +9,10 @@
    input  logic        buffer_write,
    output logic        fetch_request,
@@ -376,7 +376,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
    localparam logic [10:0] LOCK_WAIT_LAST = 11'd2047;
  
    logic        step_clk;
-@@ -46,40 +53,60 @@
+@@ -46,40 +53,70 @@
    logic        next_nine;
    logic        sync_seen;
    logic        sync_bit;
@@ -425,8 +425,18 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
 +  logic [2:0]  slot_needed     [SLOTS];
    logic        slot_complete   [SLOTS];
    logic        slot_eligible   [SLOTS];
-+  logic        others_ready;
-+  logic        oldest_ready;
++  logic [2:0]  allocate_next;
++  logic        stale_next      [SLOTS];
++  logic        written_next    [SLOTS];
++  logic        filling_next    [SLOTS];
++  logic        kept_next       [SLOTS];
++  logic        due_next        [SLOTS];
++  logic        others_kept_next;
++  logic        others_due_next;
++  logic        others_kept;
++  logic        others_due;
++  logic        oldest_kept;
++  logic        oldest_due;
 +  logic [9:0]  next_age        [SLOTS];
    logic        slot_fetch      [SLOTS];
    logic        slot_replaced   [SLOTS];
@@ -447,7 +457,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
    logic        lock_waiting;
    logic        lock_counted;
    logic        lock_selected;
-@@ -92,11 +119,21 @@
+@@ -92,11 +129,21 @@
    logic        lock_retrying;
    logic        retry_start;
    logic        fresh_any;
@@ -469,7 +479,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
  
    function automatic logic in_range(input logic [9:0] value, input logic [9:0] low, input logic [9:0] high);
      return value >= low && value <= high;
-@@ -125,14 +162,8 @@
+@@ -125,14 +172,8 @@
      next_length = run_length;
      next_last = last_bit;
      next_nine = previous_nine;
@@ -484,7 +494,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
          next_nine = next_length == 4'd9;
          next_length = 4'd1;
        end else if (next_length == 4'd0) begin
-@@ -156,24 +187,76 @@
+@@ -156,24 +197,76 @@
      end
    end
  
@@ -569,7 +579,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
        slot_fresh[s] = slot_eligible[s] && !slot_tried[s] && !slot_replaced[s];
      end
    end
-@@ -190,28 +273,29 @@
+@@ -190,29 +283,53 @@
      end
    end
  
@@ -604,11 +614,36 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
      if (!rst_n) begin
        allocate_slot <= 3'd0;
 -    end else if (sync_found) begin
-+    end else if (sync_store) begin
-       allocate_slot <= allocate_slot == 3'd4 ? 3'd0 : allocate_slot + 3'd1;
+-      allocate_slot <= allocate_slot == 3'd4 ? 3'd0 : allocate_slot + 3'd1;
++    end else begin
++      allocate_slot <= allocate_next;
++    end
++  end
++
++  // each candidate's eligibility flags of the next cycle
++  always_comb begin
++    allocate_next = allocate_slot;
++    if (sync_store) begin
++      allocate_next = allocate_slot == 3'd4 ? 3'd0 : allocate_slot + 3'd1;
++    end
++    for (int s = 0; s < SLOTS; s++) begin
++      if (slot_replaced[s]) begin
++        stale_next[s] = 1'b0;
++        written_next[s] = in_range(entry_age, {7'd0, entry_needed}, 10'd1015);
++        filling_next[s] = entry_age == {7'd0, entry_needed} - 10'd1;
++      end else begin
++        // A candidate this old would fail the lateness limit anyway, and
++        // marking it keeps the modular word distances unambiguous.
++        stale_next[s] = slot_stale[s] || (slot_valid[s] && in_range(next_age[s], 10'd600, 10'd1015));
++        written_next[s] = in_range(next_age[s], {7'd0, slot_needed[s]}, 10'd1015);
++        filling_next[s] = next_age[s] == {7'd0, slot_needed[s]} - 10'd1;
++      end
++      kept_next[s] = (slot_valid[s] || slot_replaced[s]) && (stale_next[s] || written_next[s]);
++      due_next[s] = (slot_valid[s] || slot_replaced[s]) && filling_next[s];
      end
    end
-@@ -224,37 +308,44 @@
+ 
+@@ -224,59 +341,84 @@
          slot_word[s] <= 10'd0;
          slot_offset[s] <= 4'd0;
          slot_generation[s] <= 1'b0;
@@ -625,6 +660,9 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
        end
      end else begin
        for (int s = 0; s < SLOTS; s++) begin
++        slot_stale[s] <= stale_next[s];
++        slot_written[s] <= written_next[s];
++        slot_filling[s] <= filling_next[s];
          if (slot_replaced[s]) begin
            slot_valid[s] <= 1'b1;
 -          slot_word[s] <= sync_position[13:4];
@@ -634,17 +672,12 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
            slot_generation[s] <= !slot_generation[s];
 -          slot_issued[s] <= 2'd0;
 -          slot_returned[s] <= 2'd0;
+-          slot_stale[s] <= 1'b0;
+-          slot_bits[s] <= 32'd0;
 +          slot_issued[s] <= 3'd0;
 +          slot_returned[s] <= 3'd0;
-           slot_stale[s] <= 1'b0;
--          slot_bits[s] <= 32'd0;
 +          slot_bits[s] <= 64'd0;
-+          // age against the next cycle's count
-+          slot_written[s] <= in_range(entry_age, {7'd0, entry_needed}, 10'd1015);
-+          slot_filling[s] <= entry_age == {7'd0, entry_needed} - 10'd1;
          end else begin
-+          slot_written[s] <= in_range(next_age[s], {7'd0, slot_needed[s]}, 10'd1015);
-+          slot_filling[s] <= next_age[s] == {7'd0, slot_needed[s]} - 10'd1;
            if (fetch_grant && fetch_slot == s[2:0]) begin
 -            slot_issued[s] <= slot_issued[s] + 2'd1;
 +            slot_issued[s] <= slot_issued[s] + 3'd1;
@@ -658,45 +691,67 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
                slot_tail[s] <= return_data;
              end
            end
-           // A candidate this old would fail the lateness limit anyway, and
-           // marking it keeps the modular word distances unambiguous.
+-          // A candidate this old would fail the lateness limit anyway, and
+-          // marking it keeps the modular word distances unambiguous.
 -          if (slot_valid[s] && in_range(slot_age[s], 10'd600, 10'd1015)) begin
-+          if (slot_valid[s] && in_range(next_age[s], 10'd600, 10'd1015)) begin
-             slot_stale[s] <= 1'b1;
-           end
+-            slot_stale[s] <= 1'b1;
+-          end
          end
-@@ -262,14 +353,15 @@
+       end
      end
    end
  
 -  // any candidate ready for the first corrected word, and any not yet
 -  // compared with a held one
-+  // Any candidate ready for the first corrected word, and any not yet
-+  // compared with a held one. Only the slot that the next sync takes can be
-+  // replaced in this cycle, so the store's entry comes last.
++  // any candidate not yet compared with a held one
    always_comb begin
 -    eligible = 1'b0;
-+    others_ready = 1'b0;
      fresh_any = 1'b0;
      for (int s = 0; s < SLOTS; s++) begin
 -      if (slot_eligible[s] && !slot_replaced[s]) begin
 -        eligible = 1'b1;
-+      if (slot_eligible[s] && allocate_slot != s[2:0]) begin
-+        others_ready = 1'b1;
-       end
+-      end
        if (slot_fresh[s]) begin
          fresh_any = 1'b1;
-@@ -277,6 +369,9 @@
+       end
      end
    end
  
-+  assign oldest_ready = slot_eligible[allocate_slot];
-+  assign eligible = others_ready || (oldest_ready && !sync_store);
++  // Any candidate ready for the first corrected word. Its flags are gathered
++  // the cycle before, apart for the slot that the next sync takes, which is
++  // the only one that can be replaced in this cycle, so the cycle adds only
++  // its buffer write and the store's entry.
++  always_comb begin
++    others_kept_next = 1'b0;
++    others_due_next = 1'b0;
++    for (int s = 0; s < SLOTS; s++) begin
++      if (allocate_next != s[2:0]) begin
++        others_kept_next = others_kept_next || kept_next[s];
++        others_due_next = others_due_next || due_next[s];
++      end
++    end
++  end
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      others_kept <= 1'b0;
++      others_due <= 1'b0;
++      oldest_kept <= 1'b0;
++      oldest_due <= 1'b0;
++    end else begin
++      others_kept <= others_kept_next;
++      others_due <= others_due_next;
++      oldest_kept <= kept_next[allocate_next];
++      oldest_due <= due_next[allocate_next];
++    end
++  end
++
++  assign eligible = others_kept || (buffer_write && others_due) || ((oldest_kept || (buffer_write && oldest_due)) && !sync_store);
 +
    // candidates taken by the first word, then compared once complete
    always_comb begin
      lock_ready = 1'b1;
-@@ -287,9 +382,28 @@
+@@ -287,9 +429,28 @@
      end
    end
  
@@ -728,7 +783,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -297,16 +411,21 @@
+@@ -297,16 +458,21 @@
        lock_counted <= 1'b0;
        lock_selected <= 1'b0;
        lock_retrying <= 1'b0;
@@ -750,7 +805,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
        for (int s = 0; s < SLOTS; s++) begin
          slot_chosen[s] <= 1'b0;
          slot_tried[s] <= 1'b0;
-@@ -324,22 +443,31 @@
+@@ -324,22 +490,31 @@
        end else if (retry_start || lock_failed) begin
          lock_retrying <= 1'b0;
        end
@@ -786,7 +841,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
          end
        end
      end
-@@ -351,7 +479,7 @@
+@@ -351,7 +526,7 @@
      if (!rst_n) begin
        wait_steps <= 11'd0;
        wait_over <= 1'b0;
@@ -795,7 +850,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
        wait_steps <= {10'd0, step};
        wait_over <= 1'b0;
      end else if (step && !wait_over) begin
-@@ -362,7 +490,7 @@
+@@ -362,7 +537,7 @@
  
    assign lock_count = (lock_request || lock_waiting) && lock_ready;
    assign lock_busy = lock_waiting || lock_counted || lock_selected || lock_retrying;
@@ -804,7 +859,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
  
    // fewest errors, newest among equals
    always_comb begin
-@@ -381,6 +509,32 @@
+@@ -381,6 +556,32 @@
  
    assign winner_valid = winner_key != 9'h1ff;
  
@@ -837,7 +892,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
    function automatic logic [2:0] recency(input logic [2:0] next_slot, input logic [2:0] slot);
      logic [3:0] distance;
      distance = {1'b0, next_slot} + 4'd9 - {1'b0, slot};
-@@ -392,24 +546,29 @@
+@@ -392,24 +593,29 @@
      return distance[2:0];
    endfunction
  
@@ -873,7 +928,7 @@ diff -ruN a/rtl/sqa_sync_search.sv b/rtl/sqa_sync_search.sv
        selected_late <= slot_late[winner];
      end
    end
-@@ -425,8 +584,20 @@
+@@ -425,8 +631,20 @@
      end
    end
  

@@ -42,9 +42,11 @@ same netlist. No tag of release 1.1 is part of this repository.
 Later commits change the ECO 1 patch, its repair stage and the
 specification's rule for held syncs. The mend of DR-30, with case
 `ecc_complete` and an exact check of the step in which a corrected word is
-taken, passes the bench, but its layout misses setup at `ecc_ready` in the
-development build of record 030 (1f7b0cb), and no whole `make signoff` has
-run on it. The figures of release 1.1 below are those of 2b3336c.
+taken, passes the bench, and its layout meets setup and hold on both
+Liberty revisions in the development build of record 030, as the ECO's
+stages read them on sign-off's parasitics (+0.056 ns setup, +0.031 ns
+hold at fast). No `signoff run` and no whole `make signoff` has run on it.
+The figures of release 1.1 below are those of 2b3336c.
 
 Release 1.0 is signed off. The whole `make signoff` of commit 6570152 from a
 clean clone ended in SIGNOFF PASS at level `sqa`, with every check of the
@@ -150,12 +152,8 @@ Open:
   still end a write without `pslverr` and undo it afterwards; no
   synchronized design can see that reset in time (specification, section
   Clock-domain crossings). The bench's sweep checks that rule at its points.
-* DR-30's mend in the ECO 1 patch (1f7b0cb) misses setup at `ecc_ready`
-  in the development build of record 030: -0.02 ns on sign-off's Liberty and
-  -0.09 ns on the kit's, as the ECO's repair stage reads them on sign-off's
-  parasitics, where sizing reaches no further. About 1.1 ns of the path is
-  the fanout trees of `step` and the buffer write. signoff/pending lists
-  both. The mend has had no whole `make signoff`.
+* DR-30's mend has had no `signoff run` and no whole `make signoff`, and
+  its layout none of the project's own checks (record 030).
 * The model decides each comparison within its step and has no queue of
   held syncs. Where two or more syncs are found while a first word waits for
   its candidates' reads and the second word is taken in the step after the
