@@ -523,8 +523,10 @@ $(ECO)/frozen.toml: $(ECO)/final.odb flow/eco1_frozen.py
 	python3 flow/eco1_frozen.py --start $(BUILD)/final.odb --stages $(ECO) --out $@
 
 # equivalence of the placed ECO netlist with the patched one, cone by cone, before routing; 1.0's own netlist must fail
+# the comparison, not stop on an error
 eco1-equiv: $(ECO)/eco1_clock.odb
 	python3 flow/eco1_cones.py --base $(BUILD)/synth.v --patched $(ECO)/synth.v --plan $(ECO)/eco1_equiv_plan.tcl \
 	  --report $(ECO)/eco1_equiv_endpoints.txt --layout $(ECO)/eco1_clock.v
 	! python3 flow/eco1_cones.py --base $(BUILD)/synth.v --patched $(ECO)/synth.v --plan $(ECO)/eco1_bad_plan.tcl \
 	  --report $(ECO)/eco1_bad_endpoints.txt --layout $(BUILD)/final.v > $(ECO)/eco1_equiv_bad.log 2>&1
+	grep -q "^eco1 equivalence: FAIL$$" $(ECO)/eco1_equiv_bad.log

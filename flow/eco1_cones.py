@@ -14,7 +14,8 @@ LEFS = [f"{PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 REGISTER = re.compile(r"^sg13g2_s?(df|dl[hl])")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_")
 MACRO = re.compile(r"^RM_IHPSG13_")
-PASS_THROUGH = re.compile(r"^sg13g2_(buf_|dlygate)")
+# "assign" stands for a netlist's continuous assignment of one net to another, which passes its value
+PASS_THROUGH = re.compile(r"^(sg13g2_(buf_|dlygate)|assign$)")
 TIE = {"sg13g2_tiehi": "1", "sg13g2_tielo": "0"}
 CLOCK_PINS = {"CLK", "A_CLK", "B_CLK"}
 # pins that a gate's function treats alike: A, B, C, D of plain gates, and A1, A2 (B1, B2) of and-or gates
@@ -46,6 +47,7 @@ def read_functions(path):
         match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
         if match and cell and pin:
             functions[(cell, pin)] = match.group(1)
+    functions[("assign", "X")] = "A"
     return functions
 
 
@@ -141,6 +143,18 @@ class Netlist:
                     self.driver[net] = (name, pin)
                 else:
                     self.loads[net].append((name, pin))
+        # a continuous assignment, such as OpenROAD writes where a port's net was replaced: a pass-through cell
+        for left, right in re.findall(r"^\s*assign\s+(\\\S+|[^\s=]+)\s*=\s*(\\\S+|[^\s;]+)\s*;", body, flags=re.M):
+            left, right = unescape(left), unescape(right)
+            name = f"assign {left}"
+            if left in self.driver:
+                raise EcoError(f"{path}: net {left} has two drivers")
+            self.cells[name] = ("assign", {"A": right, "X": left})
+            self.driver[left] = (name, "X")
+            self.loads[right].append((name, "A"))
+        unread = len(re.findall(r"^\s*assign\b", body, flags=re.M)) - sum(1 for name in self.cells if name.startswith("assign "))
+        if unread:
+            raise EcoError(f"{path}: {unread} assign statements not read")
         for port, kind in self.ports.items():
             if kind == "input":
                 self.driver[port] = ("", port)
@@ -242,7 +256,8 @@ class Hasher:
             ids[net] = result
             return result
 
-        for net in list(netlist.driver) + list(netlist.loads):
+        outputs = [port for port, kind in netlist.ports.items() if kind == "output"]
+        for net in list(netlist.driver) + list(netlist.loads) + outputs:
             visit(net)
         return ids
 
