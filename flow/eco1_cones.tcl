@@ -74,11 +74,27 @@ proc port_xy {bterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# an endpoint as a database pin: an instance pin or an output port
+# an endpoint as a database pin: an instance pin, or an output port
+# An output port that 1.0's port buffer drives keeps the buffer, and its cone ends at the buffer's input, since
+# sign-off wants a buffer between every port and its logic.
 proc endpoint_pin {point} {
   lassign $point kind name pin
   if {$kind eq "port"} {
-    return [port $pin]
+    set bterm [port $pin]
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]] == 1} {
+      set drivers [lmap iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set iterm
+      }]
+      if {[llength $drivers] == 1} {
+        set buffer [[lindex $drivers 0] getInst]
+        if {[regexp {^sg13g2_buf_} [[$buffer getMaster] getName]]} {
+          return [$buffer findITerm A]
+        }
+      }
+    }
+    return $bterm
   }
   set iterm [[register $name] findITerm $pin]
   if {$iterm eq "NULL"} {
