@@ -404,4 +404,6 @@ status gives the last result of the test or run.
      - fails on the ECO 1 RTL before the mend (run 1: word taken in step
        5073, two steps before the model takes it; runs 2 and 3: second word
        not taken, ``ERR_LOCK`` 0x3F08 and 0x3F05 where 0x3F00 is due),
-       passes on the patched RTL (record 030)
+       passes on the patched RTL (record 030); the patched layout of
+       e086324 passed ``signoff run`` of ``sqa_eco1`` in a development
+       build (record 031), with no whole ``make signoff`` yet

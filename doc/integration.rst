@@ -424,12 +424,17 @@ model's internal clock latency off the clock pin's arrival, so the pin is
 timed as if it led the block's registers by that latency. With propagated
 clocks the model's arcs count from the pin.
 
-The model gives each output its longest clock-to-output only. The block's
-shortest is less by up to 82.7 ps at the slow corner, 62.2 ps at the typical
-corner and 49.0 ps at the fast corner, on ``scan_out[3]``. A hold
-check at a chip register that an output of ``sqa`` feeds must allow for that
-difference, because the output can change that much earlier than the model
-says.
+The model gives each output its longest clock-to-output only. In release
+1.0 the block's shortest is less by up to 82.7 ps at the slow corner, 62.2 ps
+at the typical corner and 49.0 ps at the fast corner, on ``scan_out[3]``.
+With ECO 1's mend of DR-30, ``ecc_ready`` is decided in its own cycle for a
+first corrected word, through logic after the registers, and its shortest
+clock-to-output is less than its longest by up to 2,720.9 ps at the slow
+corner, 1,657.7 ps at the typical corner and 1,096.0 ps at the fast corner;
+every other output's is less by up to 71.0, 55.7 and 48.5 ps (views trial
+of record 031, development build of e086324). A hold check at a chip
+register that an output of ``sqa`` feeds must allow for that difference,
+because the output can change that much earlier than the model says.
 
 The Liberty models declare ``VDD`` and ``VSS`` as plain input pins, not as
 supply pins. ``scan_en`` and ``test_mode`` have no arcs, since mode ``func``

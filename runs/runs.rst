@@ -296,7 +296,7 @@ corner, mode ``func``. Area is the standard-cell area.
      - 0
      -
    * - 030-eco1-dr30 (last RTL)
-     - development build of the ECO with the first word's flags gathered the cycle before
+     - 8862364, development build of the ECO with the first word's flags gathered the cycle before
      - ECO 1 to GDS: setup and hold met on both Liberty revisions on sign-off's parasitics, 0 antenna violations; no sign-off run
      - +0.056
      - 0
@@ -304,3 +304,21 @@ corner, mode ``func``. Area is the standard-cell area.
      - 0
      - 0
      -
+   * - 031-eco1-port-buffer
+     - 8862364, whole make signoff from a clean clone, stopped
+     - SIGNOFF PASS at sqa; eco1-equiv stopped on the layout netlist's assign (mended in 8291262); signoff run of sqa_eco1 beside other work failed electrical (no buffer at ecc_ready) and rtl
+     - +0.326 (sign-off, sqa_eco1)
+     - 0
+     - +0.067 (sign-off, sqa_eco1)
+     - 0
+     - 0
+     -
+   * - 031-eco1-port-buffer (port buffer kept)
+     - e086324, development build of the ECO on the same 1.0 database
+     - ECO 1 to GDS, 1.0 database of the whole run; signoff run of sqa_eco1 alone: SIGNOFF PASS, 31 passed; every own check of the ECO's layout passes; no whole make signoff
+     - +0.301 (sign-off), +0.059 (kit's Liberty)
+     - 0
+     - +0.070 (sign-off), +0.024 (fast, kit's Liberty)
+     - 0
+     - 0
+     - 964,448

@@ -39,14 +39,20 @@ ECO's sources applied again from that commit's patches, ended in SIGNOFF
 PASS, 31 passed; 1.0's level passed its release run in record 021, on the
 same netlist. No tag of release 1.1 is part of this repository.
 
-Later commits change the ECO 1 patch, its repair stage and the
-specification's rule for held syncs. The mend of DR-30, with case
-`ecc_complete` and an exact check of the step in which a corrected word is
-taken, passes the bench, and its layout meets setup and hold on both
-Liberty revisions in the development build of record 030, as the ECO's
-stages read them on sign-off's parasitics (+0.056 ns setup, +0.031 ns
-hold at fast). No `signoff run` and no whole `make signoff` has run on it.
-The figures of release 1.1 below are those of 2b3336c.
+Later commits change the ECO 1 patch, its cone stage, its cone
+equivalence check and the specification's rule for held syncs. The mend of
+DR-30, with case `ecc_complete` and an exact check of the step in which a
+corrected word is taken, passes the bench (record 030). The whole
+`make signoff` of 8862364 (record 031) passed 1.0's level again, but the
+ECO's cone equivalence check stopped on the layout netlist's
+`assign ecc_ready`, and a `signoff run` of `sqa_eco1` on that layout
+failed its electrical check: the mend's new cone drove the `ecc_ready`
+port with no buffer. The cone stage now keeps 1.0's port buffer
+(e086324). On its development build `signoff run signoff/sqa_eco1.toml`
+alone ended in SIGNOFF PASS, 31 passed, and every own check of the ECO's
+layout passed (record 031). No whole `make signoff` has run on the mended
+commit, so DR-30's mend is not signed off. The figures of release 1.1
+below are those of 2b3336c.
 
 Release 1.0 is signed off. The whole `make signoff` of commit 6570152 from a
 clean clone ended in SIGNOFF PASS at level `sqa`, with every check of the
@@ -139,7 +145,9 @@ DR-29, the ECO's stages from the cone replacement to GDS driven by
 Liberty revisions, its `clk` register skew, and SIGNOFF PASS at both levels
 with every own check passing in the whole run of 2b3336c (record 029). The
 repair of DR-30 in the RTL patch and its tests, which the bench passes
-(record 030).
+(record 030), and its layout with 1.0's port buffer kept, which passed
+`signoff run` of `sqa_eco1` and every own check of the ECO's layout in a
+development build (record 031).
 
 Open:
 
@@ -152,8 +160,16 @@ Open:
   still end a write without `pslverr` and undo it afterwards; no
   synchronized design can see that reset in time (specification, section
   Clock-domain crossings). The bench's sweep checks that rule at its points.
-* DR-30's mend has had no `signoff run` and no whole `make signoff`, and
-  its layout none of the project's own checks (record 030).
+* DR-30's mend has had no whole `make signoff` with the cone stage's
+  port buffer (record 031).
+* Sign-off's mutant check leaves `others_due_next || due_next[s]` stuck
+  at 0 in the sync search alive (record 031): no case completes a first
+  word's candidate in a slot other than the one that the next sync takes.
+* The ECO's repair stage goes on with its rounds when sizing changes
+  nothing (record 030).
+* With DR-30's mend, `ecc_ready`'s shortest clock-to-output is up to
+  2.72 ns below its longest at slow, which alone the Liberty model gives
+  (record 031); the integration notes state it for the chip's hold check.
 * The model decides each comparison within its step and has no queue of
   held syncs. Where two or more syncs are found while a first word waits for
   its candidates' reads and the second word is taken in the step after the
