@@ -207,6 +207,9 @@ short. The Liberty models give each output only its longest
 clock-to-output, so a chip that times hold at ``ecc_ready``'s receiver from
 the model reads up to that much more hold margin than the block has.
 
+``bash .ci/run`` on a clean clone of 2b0053c, the commit that adds this
+record, with an empty ``HOME`` and nothing beside it, passed in 27 min 39 s.
+
 What is open
 ------------
 
